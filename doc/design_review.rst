@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Each finding below is kept with its failing case, its severity, the fix that went into the plan, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see ``tb/README.rst``). Layout runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The incident wave was overwritten one step before use. With tau = 2, stored 2H[0][0][0] = 1.0 and i[A][0](0) = 1000, the plan gave w[B][0](1) = 500 where the equations give 0.
+     - high
+     - Two q banks selected by step parity.
+     - Bench run ``test=r1``, and the model case ``r1`` in ``test=vectors``.
+   * - R2
+     - The first read of the newest wave (tau = 2, k = 0) was named as k = 1, so an interlock built for k = 1 would read w(n-480).
+     - low
+     - Each group's first history read is issued after the step's wave write.
+     - Bench run ``test=r2`` (tau = 2 on sources 0 and 3) and an RTL assertion in the sequencer.
+   * - R3
+     - A reset of one domain alone left the toggle pair of a crossing out of step, so the core saw a new request with reset data, or replayed the last command.
+     - high
+     - Every crossing register is reset by either reset, and the AHB side issues nothing until the core reports that it is out of reset.
+     - Bench run ``test=resets``.
+   * - R4
+     - With hresetn behind a synchronizer, a write in the first cycle after release was lost while the bus saw OKAY.
+     - medium
+     - hresetn is used directly in the hclk domain and timed as an AHB input.
+     - Bench run ``test=r4``.
+   * - R5
+     - rst_n asserted just before the edge that presents a coefficient write changed the address and enables inside the SRAM's setup window.
+     - medium
+     - Both edges of rst_n pass through the synchronizer.
+     - Bench run ``test=r5`` (reset in every cycle of a write sequence, then read-back).
+   * - R6
+     - The first step after a run start waited behind the clear and the first bulk, about 1,030 cycles, and missed the latency.
+     - low
+     - Beat 3 is accepted only once the bulk is done, so latency counts from acceptance.
+     - Bench run ``test=r6``.
+   * - R7
+     - Twelve lanes of about 31,000 um2 with their capture registers filled a 390 um band to 67 to 81%.
+     - high
+     - Taller lane bands, with the spine taking the overflow.
+     - Placement density per band, in the first placement's run record.
+   * - R8
+     - Back-to-back SRAM rows put the macros' Metal2 0.05 um apart against 0.21 um, and abutted macros left 0.12 um Metal1 gaps.
+     - medium
+     - One blocked site row (3.78 um) between back-to-back rows and a gap between the macros of a row.
+     - DRC of the first GDS. The floorplan check holds the gaps on every placement.
+   * - R9
+     - Hold into the SRAMs binds at both corners, and the clock lead does not cover it at the fast corner.
+     - medium
+     - One delay cell budgeted on each driven SRAM input, and hold repair into the SRAMs with a 0.1 ns margin.
+     - Hold at both corners after the tree and after routing, with the hold-buffer share.
+   * - R10
+     - Metal5 straps over the pin band alone left VDDARRAY! open.
+     - high
+     - Metal5 strap pairs over the full macro height.
+     - The grid check and IR drop of the first routed layout.
+   * - R11
+     - The block took the whole IR limit, while the drops of the levels add.
+     - medium
+     - The grid is sized for 2% from the chip's TopMetal2 feed points, against the 3% limit.
+     - IR drop at the feed pitch stated in the Integration notes.
+   * - R12
+     - Band B's west edge carried about 1,090 signals against about 1,150 usable tracks.
+     - medium
+     - Partials move to the combiner in three beats of 192 bits a group.
+     - The global-route congestion map at the band mouths.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - hresetn alone clears the request toggle while the core still holds 1. If the core resolves the toggle before it sees the reset, it executes a false request with data that is being cleared. A core reset during a pending write clears the acknowledge, and the bus gets OKAY for a lost write. RTL simulation gives both synchronizers equal delay, so tests alone do not show it.
+     - high
+     - Each side holds its half of the crossing in reset while it sees either reset. The toggles pass through two more stages than the reset indication and are ignored while it is seen. The held data has no reset.
+     - Bench run ``test=resets`` and assertions in the bridge and the slave.
+   * - S2
+     - An asynchronous clear of the SRAM address and control registers, arriving late through the reset tree, moves A_ADDR inside the SRAM's hold window. Timing analysis does not follow reset-to-Q arcs, so nothing reports it.
+     - high
+     - Registers that drive SRAM inputs and clock-gate enables are reset synchronously, so ordinary setup and hold checks cover the reset.
+     - Bench run ``test=r5``, and setup and hold on those registers' D inputs at both corners.
+   * - S3
+     - The point at which a run stops was undefined. Completing the step could wait forever for beat 3, and stopping at once left beats 0 to 2 held, so the next run took its first beat as beat 3.
+     - medium
+     - A stop completes a step whose beat 3 was accepted, and otherwise drops held beats at once. RUNNING falls only then, and sol_in_ready stays low until the next run start.
+     - Bench run ``test=stop``.

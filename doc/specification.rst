@@ -1,0 +1,174 @@
+Specification
+=============
+
+The frequency-dependent line unit ``fdl`` computes the history currents of one six-conductor double-circuit line for the network solver of a real-time grid simulator. Every 5 us step (640 cycles of the 128 MHz core clock) the solver sends the terminal voltages and currents of both line ends, and the unit returns twelve history currents within 24 cycles. The unit keeps its own history of terminal voltages and travelling waves and convolves it with programmable admittance and propagation taps. It is one flat block in IHP SG13G2 with ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. Ports, registers and the link framing are in the Interface document.
+
+Function
+--------
+
+The line ends are A and B, conductors are 0 to 5, and n is the step. For each end e, with e' the far end, destination conductor d and source conductor j with travel delay tau_j (2 to 320 steps):
+
+* P[e][d](n+1) = sum over j and k = 0..143 of 2H[d][j][k] * w[e'][j](n+1-tau_j-k)
+* A[e][d](n+1) = sum over j and k = 0..23 of Y[d][j][k] * v[e][j](n-k)
+* h[e][d](n+1) = sat24(round16(P + A)), the history current returned for step n
+* q[e][d](n+1) = sat24(round17(P)), the incident wave
+* w[e][j](n) = sat24(i[e][j](n) + q[e][j](n)), the reflected wave sent toward the far end
+
+The taps are stored as 2H and with the sign of the history term, so the unit only sums. Samples with a negative step index are zero, because a run start clears the history, and q(0) is zero.
+
+Number formats
+~~~~~~~~~~~~~~
+
+========================  ====================================================================
+Quantity                  Format
+========================  ====================================================================
+v, i, w, q, h             24-bit two's complement integers
+Taps 2H and Y             18-bit two's complement, 16 fraction bits
+Product                   42 bits, exact
+Lane accumulator          48 bits, wraps on overflow and sets STATUS.ACC_OVF
+Group sum                 50 bits, the sum of the groups' accumulators, exact
+round16(x)                floor((x + 2^15) / 2^16), round half up
+round17(x)                floor((x + 2^16) / 2^17), round half up, which is round16(x / 2)
+sat24(x)                  clamp to -2^23 .. 2^23-1, sets STATUS.SAT when it clamps
+========================  ====================================================================
+
+Each lane accumulates in its own 48-bit register, and the group sum is formed after that, so P and P + A are the sums of the groups' wrapped accumulators. The reference model in ``model/`` is bit-exact to this, wrap included.
+
+Schedule
+--------
+
+The parameter GROUPS sets the number of MAC groups (1 to 3, implemented and signed off at 2). A group has 12 lanes, one for each destination conductor and end, and owns S = 6 / GROUPS source conductors. Every cycle a group reads one coefficient word, which holds the six taps of one source column, and one history word of one source, so each lane does one multiply-accumulate. A step needs 168 * S words a group, 504 at GROUPS = 2.
+
+A group's words run in this order:
+
+1. 144 * S propagation taps, source by source, k = 0 to 143.
+2. The snapshot: the array pauses until the last product is accumulated, the groups' accumulators are summed, and q(n+1) = sat24(round17(P)) is kept in the incident-wave bank of step n+1.
+3. 23 * S admittance taps, source by source, k = 1 to 23.
+4. A wait for beat 3 of step n.
+5. S admittance taps k = 0 on v(n), taken from the ingress registers.
+
+Items 1 to 3 are the bulk, which runs before the step's samples arrive. Item 5 is the tail. After the tail the groups' accumulators give h(n+1), which goes to the egress register.
+
+The wave former writes v(n) and w(n) into every history memory during the tail. The bulk that follows reads w(n) as its very first word when tau = 2 and k = 0 on a group's first source, so each group's first history read is issued after that write.
+
+The incident wave has two banks of 12 x 24 bits selected by step parity. The snapshot in the bulk after step n-1 writes q(n+1) to the bank of step n+1, while the wave former at step n still reads q(n) from the other bank. A run start clears both.
+
+Cycle budget at GROUPS = 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency counts from the cycle in which beat 3 is accepted, with ``sol_out_ready`` high. The figures are those of the RTL's pipeline.
+
+=============================================================  ======
+Stage                                                          Cycles
+=============================================================  ======
+Ingress register, sample transport to both bands                    2
+Three k = 0 taps issued                                             3
+Operand registers, two-stage multiply and accumulate               4
+Partials to the combiner, three beats of 192 bits a group           4
+Group sum, rounding and saturation                                  2
+Egress register and two output beats                                3
+Total, against 24                                                  18
+=============================================================  ======
+
+A step takes the 504 words, a pause of about 8 cycles for the snapshot, and about 18 cycles of fill, drain and history writes, so the next beat 3 can be accepted about 530 cycles after the last one, against 600. At GROUPS = 1 a step takes about 1,040 cycles and needs 10 us steps, and at GROUPS = 3 about 360.
+
+After a run start the clear of 512 cycles and the first bulk come before beat 3 of step 0 is accepted, about 1,040 cycles at GROUPS = 2.
+
+Memories
+--------
+
+============================  =====  ======================================================
+Memory                        Count  Use
+============================  =====  ======================================================
+History, one per conductor j  6      [23:0] end A, [47:24] end B, [63:48] unused
+Coefficient low, per bank     2      taps of destinations 0, 1, 2 at [17:0], [35:18], [53:36]
+Coefficient high, per bank    2      taps of destinations 3, 4, 5, same fields
+============================  =====  ======================================================
+
+History addresses 0 to 31 hold the voltage ring, v(m) at m mod 32. Addresses 32 to 511 hold the wave ring, w(m) at 32 + (m mod 480). The oldest wave read is 462 steps old and the oldest voltage 23 steps old, so neither ring is read where it has been overwritten.
+
+Coefficient bank b holds word w of group b at address w. At GROUPS = 1 the one group has two banks, words 0 to 511 in bank 0 and 512 to 1007 in bank 1. At GROUPS = 3 each group has one bank. A coefficient word pair feeds all twelve lanes of its group in one cycle.
+
+Unused DIN and BM bits are tied low and unused DOUT bits are left open. A_BIST_EN and the BIST inputs are tied low and A_DLY high. Each macro sits behind one wrapper, with a clock gate, and its DOUT feeds only a capture register placed at the pins. In scan shift A_MEN is held low.
+
+Host writes reach a coefficient memory only while the run is stopped. Each writes one 18-bit field, using the bit mask.
+
+Units
+-----
+
+=============  ====================================================================================
+Unit           Function
+=============  ====================================================================================
+ingress        accepts four beats a step, holds them, checks the framing
+wave former    forms w = sat24(i + q) and writes v and w into the six history memories
+sequencer      run control, clear, the step schedule, addresses of all ten memories, TAU registers
+history        six memory wrappers with capture registers and each group's source selection
+coefficient    memory wrappers read by the sequencer and written from the host port
+MAC group      12 lanes, operand registers, sample broadcast and tap fan-out, one per group
+lane           24 x 18 signed multiply in two stages and a one-cycle 48-bit accumulate
+combiner       sums the groups' partials, rounds and saturates, keeps both q banks
+egress         holds h(n+1) and sends the two beats
+AHB slave      the hclk domain: decoding, ID and STATUS, the hclk half of the crossings
+bridge         the core half of the crossings and the host port into the core registers
+=============  ====================================================================================
+
+Lane (d, e) takes tap d of the coefficient word. For propagation taps it takes the far end's half of the history word, for admittance taps its own end's half. Group g reads only the history memories of its own sources, so a single-port history memory never sees two reads in a cycle.
+
+Clocks, resets and modes
+------------------------
+
+================  =====  ============  =====================================================
+Clock             Port   Period        Domain
+================  =====  ============  =====================================================
+core              clk    7.8125 ns     everything but the AHB slave
+fabric            hclk   20 ns         AHB slave and its halves of the crossings
+scan shift        both   40 ns         every flop, in mode shift
+================  =====  ============  =====================================================
+
+The two functional clocks are asynchronous. Modes are ``func`` (test_mode 0, scan_en 0) and ``shift`` (test_mode 1, scan_en 1).
+
+Crossings
+~~~~~~~~~
+
+The AHB side holds a command (address, write data, direction) in registers and toggles a request. The core side synchronizes the toggle, executes the command on the host port and returns the result in held registers with an acknowledge toggle, which the AHB side synchronizes. CORE_READY, RUNNING and the sticky flags come back through plain two-stage synchronizers.
+
+A reset of one domain alone must not create a request or an acknowledge in the other. Each side therefore also sees the other side's reset through a synchronizer, and holds its half of the crossing in reset while either reset is seen. The toggles pass through two more stages than that reset indication, so a toggle cleared by a reset is never seen before the reset itself. The held command and result registers have no reset. The AHB side sends nothing until it sees CORE_READY, which the core raises only once its half is out of reset.
+
+Resets
+~~~~~~
+
+rst_n resets the core domain through a two-stage synchronizer, so both edges reach the registers just after a ``clk`` edge. Registers that drive SRAM inputs or clock-gate enables are reset synchronously, through their D inputs, so that the ordinary setup and hold checks cover the reset. Other control registers use the synchronized reset at their clear pins. Datapath registers have no reset. hresetn is used directly in the ``hclk`` domain, since AHB releases it synchronously, and is timed as an AHB input. In mode test_mode the reset ports drive the domains directly. Minimum lengths and the effect of each reset alone are given in the Interface document.
+
+Scan
+~~~~
+
+Full scan with 16 chains, stitched by location after placement. Chain 15 holds the ``hclk`` domain and chains 0 to 14 the ``clk`` domain, so no chain crosses clocks. No chain ends on a synchronizer's first stage. Clock gates (sg13g2_slgcp_1 behind a wrapper, one per MAC group and one per SRAM) take scan_en as test enable.
+
+Physical plan
+-------------
+
+The floorplan, with its derived sizes and margins, is in the Floorplan document. The targets are:
+
+* slow corner 1.08 V, 125 C with 5% on-chip variation, setup uncertainty 0.25 ns, hold uncertainty 40 ps at slow and fast,
+* maximum transition 1.2 ns on data nets and 0.5 ns on clock nets,
+* solver links 3.1 ns input and output delay, AHB 11 ns, scan ports 10 ns in shift, from the mean clock arrival,
+* a 5:4 outline at 66% utilization, solver pins on the west edge, AHB, clocks, resets and scan on the south edge,
+* signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, TopMetal2 left to the chip,
+* static IR drop within 3% per rail, hold buffers under 2% of cell area.
+
+Timing plan
+~~~~~~~~~~~
+
+The SRAM read (clock to DOUT 6.4 to 6.6 ns at the slow corner) sets the period. With 5% derate and 0.25 ns uncertainty about 0.35 ns is left for the DOUT wire and the capture register's setup if the SRAM and register clocks arrive together. We therefore clock every SRAM about 0.3 ns ahead of the registers around it, which SRAM input setup can afford with over 5 ns of slack. After the capture register, the history sample broadcast and the tap fan-out get a full cycle each. The accumulate loop stays one cycle, because the architecture fixes one tap per cycle.
+
+Hold into the SRAMs binds at both corners (0.85 ns on A_ADDR and 1.05 ns on A_DIN and A_BM slow, 0.34 and 0.41 ns fast), and the clock lead adds to it. We budget one delay cell on each of the roughly 600 driven SRAM inputs, about 10,000 um2 or 0.6% of cell area, and repair hold into the SRAMs with a 0.1 ns margin. The rest of the 2% hold-buffer budget serves scan shift and the ports.
+
+Power grid
+~~~~~~~~~~
+
+Standard-cell rails on Metal1, horizontal Metal5 straps and vertical TopMetal1 straps over the whole core. Over each SRAM, Metal5 strap pairs cover the full macro height, because the macro's VDD! stripes end at 38.8 um while its VDDARRAY! stripes run from 45.5 um to the top. VDDARRAY! joins VDD. The block's supply pins are its TopMetal1 straps, and the chip feeds them where its TopMetal2 straps cross, at the pitch given in the Integration notes. The limit is 3% per rail, and the grid is sized for 2% from those feed points so that the chip's own drop has room.
+
+Verification figures
+--------------------
+
+The testbench prints ``FIGURE step_cycles N`` and ``FIGURE latency_cycles N``, each the worst over its run, as defined in the Interface document under Solver egress. The limits are 600 and 24.
