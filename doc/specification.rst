@@ -32,7 +32,7 @@ round17(x)                floor((x + 2^16) / 2^17), round half up, which is roun
 sat24(x)                  clamp to -2^23 .. 2^23-1, sets STATUS.SAT when it clamps
 ========================  ====================================================================
 
-Each lane accumulates in its own 48-bit register, and the group sum is formed after that, so P and P + A are the sums of the groups' wrapped accumulators. The reference model in ``model/`` is bit-exact to this, wrap included.
+Each lane accumulates in its own 48-bit register, which starts from zero at the first word of every bulk, and the group sum is formed after that, so P and P + A are the sums of the groups' wrapped accumulators. The reference model in ``model/`` is bit-exact to this, wrap included.
 
 Schedule
 --------
