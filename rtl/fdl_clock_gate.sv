@@ -1,0 +1,16 @@
+// Clock gate of one SRAM or one MAC group.
+module fdl_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
