@@ -1,0 +1,2 @@
+PNR ?= laypnr
+PIN_CPUS ?= taskset -c
