@@ -1,0 +1,170 @@
+Floorplan
+=========
+
+``fdl`` is one flat block with ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs (784.48 x 191.34 um each). The SRAMs stand in five rows of two, flush with the east edge of the core, and the standard cells fill the bands between the rows and a spine along the west edge that runs the full height. Every figure below was printed by the flow on the synthesized netlist (``build/synth/fdl.v``, 81,141 cells) and is printed again on every run.
+
+Outline
+-------
+
+The outline is a 5:4 rectangle at 66% utilization, where utilization counts standard cells and SRAMs over the core area. We size it from the netlist's cell area and a growth factor for what the layout adds to the netlist.
+
+* Scan swap is counted exactly. Each of the 8,830 flops becomes its scan twin (sg13g2_dfrbpq_1 at 48.99 um2 becomes sg13g2_sdfrbpq_1 at 63.50 um2), which adds 128,169 um2.
+* The clock tree and timing repair are taken as 18% on top, the middle of the 15 to 20% seen on blocks of this size in this kit.
+
+==========================================  =============
+Item                                        Area (um2)
+==========================================  =============
+Standard cells in the netlist               1,122,573
+Scan swap                                   + 128,169
+Placed cells, with tree and repair x 1.18   1,475,876
+SRAMs (10)                                  1,501,024
+Core at 66%                                 4,510,454
+==========================================  =============
+
+The growth factor over the netlist is therefore 1.315. The core width is rounded to the 0.48 um site and the height to the 3.78 um row, which gives a core of 2374.56 x 1901.34 um (503 rows) at an aspect of 1.2489 and 65.94%. The die adds two rows at the bottom and top and sixteen sites at each side (7.56 and 7.68 um), so the core origin, the rows and the tracks all stay on the pin grid. The die is 2389.92 x 1916.46 um.
+
+Macro rows
+----------
+
+The rows follow the data flow. Every SRAM has its signal pins on one long edge, so each row is turned to face the logic band that reads it (R0 has the pins at the bottom, MX at the top). Rows R2 and R3, and rows R4 and R5, stand back to back with their pin-free edges together.
+
+=====  ====================  ===========  =================  ======================
+Row    SRAMs (west, east)    Orientation  Lower edge (um)    Pins face
+=====  ====================  ===========  =================  ======================
+R1     coef bank 0 lo, hi    R0           1716.12            band A
+R2     history 0, 1          MX           1109.88            band A
+R3     history 2, 3          R0           914.76             band B
+R4     coef bank 1 lo, hi    MX           308.52             band B
+R5     history 4, 5          R0           113.40             band C
+=====  ====================  ===========  =================  ======================
+
+The west SRAMs of each row start at x = 808.48 um and the east ones at 1597.76 um, so that the east edges meet the core edge at 2382.24 um. Every SRAM sits on the 5 nm manufacturing grid.
+
+* A row of two SRAMs takes ceil(191.34 / 3.78) = 51 placement rows. The R0 row R1 sits on the row grid with its lower (pin) edge, so a strip of 1.44 um is left above it at the top of the core.
+* A back-to-back pair takes ceil((2 x 191.34 + 3.78) / 3.78) = 103 placement rows. The lower SRAM of the pair sits on the row grid and the upper one exactly 3.78 um above it. This gap is one blocked site row, because Metal2 of the SRAM reaches 0.025 um from its pin-free edge.
+* The two SRAMs of a row stand 4.80 um apart.
+
+Together the five rows take 51 + 2 x 103 = 257 placement rows and leave 246 for the bands.
+
+Bands
+-----
+
+Each band must hold its logic and carry the wires of the SRAM pins that face it. We derive both needs from the netlist.
+
+The logic of a band is found by its registers (group 0 in band A, group 1 in band B, the read capture registers of history 4 and 5 in band C) and the fan-in cone of each register back to the next register. The cone's cell area is scaled by the same growth factor as the core. The wires of a band are the signal nets on the pins that face it, ties left out, and each must run west to the spine on Metal3 or Metal5. We count a 0.42 um track on each and let the router have half of them.
+
+=====  ================  ====================  ================  ========  ===========
+Band   Placed area       Facing nets           Height for wires  Rows      Height (um)
+=====  ================  ====================  ================  ========  ===========
+A      538,157 um2       413 (R1, R2)          173.5 um          109       412.02
+B      536,791 um2       413 (R3, R4)          173.5 um          109       412.02
+C      8,924 um2         248 (R5)              104.2 um          28        105.84
+=====  ================  ====================  ================  ========  ===========
+
+Band C is set by its wires. In a first cut that sized it by area alone (8 rows, 30 um), a trial global route found 229 of its gcells over the horizontal capacity. Bands A and B share the remaining 218 rows in proportion to their area.
+
+Note that bands A and B would have to run at 83% to hold all their lanes, while the spine (800.80 um wide) is planned at 26%. The lanes of this netlist are larger than first estimated, and the macro rows fix the width of the bands. The placer therefore puts about half of each group's registers in its band and the rest in the spine at the same height (see Placement below).
+
+Blockages and channels
+----------------------
+
+* Placement rows are cut under every SRAM, 2.40 um beside its west edge and 3.78 um in front of its pin edge. The pin channel leaves the router room to escape about 350 pins per SRAM. Row pieces under 20 um are removed, so no row is left in the 4.80 um slot between the SRAMs of a row or in a back-to-back gap.
+* The 4.80 um slot between the SRAMs of a row and the 7.68 um die margin east of each row are closed to Metal2 and Metal4. Without this the trial global route sent the traffic between bands A and B through these few tracks, and about 110 gcells overflowed at each back-to-back pair. The wires now cross in the spine as planned.
+
+With both changes the trial global route (Metal2 to Metal5, adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above) leaves 114 gcell edges over the adjusted capacity, all of them with free tracks. That route is not one of the stages below. It was run once, by hand, on the placed design described here.
+
+Pins
+----
+
+================================  ===========================  ================
+Ports                             Edge                         Layers
+================================  ===========================  ================
+sol_in_* (147)                    west, upper half             Metal3
+sol_out_* (147)                   west, lower half             Metal3
+clk, rst_n, h*, test_mode, scan*  south, under the spine       Metal2, Metal4
+================================  ===========================  ================
+
+Pins keep 20 um from the die corners. The south pins stay west of x = 806.08 um, the edge of the spine rows.
+
+Tracks
+------
+
+Metal1 to Metal5 carry tracks at 0.48 um in x and 0.42 um in y from the die origin. The standard cells have their pins on this grid, and the kit's default tracks miss it.
+
+Power grid
+----------
+
+========================  ==========  ===========  ============  ==========================================
+Layer                     Direction   Width (um)   Pitch (um)    Purpose
+========================  ==========  ===========  ============  ==========================================
+Metal1                    horizontal  0.44         3.78          rails on every row edge
+Metal5                    horizontal  2.0          98.28         core straps, each over a rail of its net
+Metal5 over each SRAM     horizontal  2.0          21.0          VDD and VSS pairs over the full height
+TopMetal1                 vertical    4.0          100.8         core straps and the block's supply pins
+========================  ==========  ===========  ============  ==========================================
+
+The rails reach TopMetal1 through via stacks at every crossing. A stack passes through Metal5, so each Metal5 core strap is centred on a rail of its own net (VDD at odd row edges, VSS at even ones), and no stack crosses a strap of the other net. The Metal5 straps form a grid of their own, because pdngen gives up on the rails near them when they share the rails' grid. Over each SRAM, the Metal5 pairs cross the Metal4 pins VDD! (up to 38.8 um) and VDDARRAY! (from 45.5 um) on one net and VSS! on the other, and VDDARRAY! joins VDD. TopMetal2 carries nothing of the block.
+
+The grid is sized for a static drop of 2% (24 mV at 1.2 V) from feed points where the chip's TopMetal2 straps cross our TopMetal1 straps. We assume a feed pitch of 200 um along each TopMetal1 strap, as the integration notes state, and a supply current of 200 mA. That allows one access per cycle in each SRAM (about 80 pJ, 10 mW each at 128 MHz) and twice the 55 mW that a vectorless estimate of the placed logic gives.
+
+* A TopMetal1 strap collects the current of a 100.8 um strip, 4.4 uA per um of length. Between feed points 200 um apart its drop is i R L^2 / 8 = 4.4 uA x 5.3 mOhm x 200^2 / 8 = 0.12 mV.
+* A rail is fed every 100.8 um and carries 0.17 uA per um, so its drop is 0.17 uA x 0.31 Ohm x 100.8^2 / 8 = 0.07 mV.
+* A via stack from a rail takes 17 uA through about 9 Ohm (ten cuts on each of Via1 to Via4, four on TopVia1, at the LEF's resistances), which is 0.15 mV.
+
+The sum is well under 1 mV a net, so the grid meets 2% with a wide margin, and its pitch is set by routing instead. The TopMetal1 straps take 8% of that layer, which no signal uses. The Metal5 core straps take 4% of the Metal5 tracks, and the SRAM pairs 19% of Metal5 over the SRAMs. The currents are well inside the LEF's limits (15 mA per um of TopMetal1, 0.4 mA per Via1 cut).
+
+Scan
+----
+
+Scan is added in two steps, because the layout tool has no scan commands.
+
+* After the floorplan, and before the grid, every flop is rebuilt as its scan twin under its own name, with SCE on scan_en. The pins map one to one (D, CLK, RESET_B, Q), and SCD is left for the chains.
+* After the first global placement, the flops of each clock are ordered along one serpentine path over strips of four rows and cut into equal chains. A flop behind a clock gate belongs to the gate's clock. Chains 0 to 14 hold the 8,741 flops of clk (582 or 583 each) and chain 15 the 89 flops of hclk. A chain that would end on a synchronizer first stage (``*sync_stage1*``) ends on its last other flop. Each scan_out port leaves its tie and is driven by its chain's last flop.
+
+scan_en gets a buffer tree of fanout 8. The timing-driven placer already builds one on this netlist, and the stitch builds it by location where the net is still unbuffered.
+
+Placement
+---------
+
+The placement is timing driven with the functional constraints, at a target density of 0.62. After the chains are stitched, cells are placed again incrementally, then repair_design (slew, capacitance, fanout 8) and setup repair run before detailed placement.
+
+===============================  =================================
+Figure                           Value
+===============================  =================================
+Utilization (cells and SRAMs)    62.0% of the core
+Worst setup slack, slow corner   +0.094 ns (ideal clocks)
+Total negative slack             0.000 ns
+Repair                           806 buffers by repair_design, 335 in and 395 out by setup repair
+Run time, floorplan to placed    about 25 s on 8 threads
+===============================  =================================
+
+The worst paths run from the SRAMs' read data to their capture registers (6.77 ns clock to A_DOUT with the 5% derate, two inverters, a mux and 0.35 ns setup of the scan flop). The lanes follow at +0.34 ns and the combiner at +0.49 ns. The clock tree is to bring each SRAM 0.3 ns ahead of its registers, and the read paths gain that much.
+
+=====  ==============  ===========  ========================
+Band   Cells           Use          Own registers inside
+=====  ==============  ===========  ========================
+A      289,431 um2     44.3%        1,331 of 2,582
+B      324,937 um2     49.8%        1,270 of 2,582
+C      31,779 um2      19.1%        98 of 98
+spine  651,475 um2     42.8%
+=====  ==============  ===========  ========================
+
+Utilization at placement is 4 points under the target, since the clock tree and hold repair are still to come. We hold the placed design to 66% +/- 5 points for that reason.
+
+Running and checking
+--------------------
+
+The stages are make targets of ``flow/flow.mk`` (the placer's binary is named in ``tools/``). Each stage reads the database of the one before and writes its own database and a DEF in ``build/pnr``. The layout is built on the technology LEF that sign-off reads it with, the flow platform's, because its via rules are named apart from those of the kit's own LEF and a DEF made on the other one cannot be read there. Cells, SRAM and Liberty come from the kit.
+
+=================  =====================================  ============================
+Target             Script                                 Writes
+=================  =====================================  ============================
+floorplan          flow/floorplan.tcl                     1_floorplan.odb, .def
+scan               flow/scan_swap.tcl                     2_1_scan.odb, .def
+pdn                flow/pdn.tcl                           2_2_pdn.odb, .def
+place              flow/place.tcl, flow/scan_stitch.tcl   3_place.odb, .def, reports/3_place_*
+place-picture      flow/place_picture.tcl                 placed.png
+check-floorplan    scripts/check_floorplan.tcl            one line a check
+=================  =====================================  ============================
+
+The check reads the placed DEF and the flow settings in OpenROAD, prints PASS or FAIL for each check and exits non-zero on any failure or on a DEF it cannot read. It covers utilization, the aspect of core and die, SRAM orientation, grid and rows flush east, the blocked gaps, pin sides and layers, signal layers Metal1 to Metal5, supply straps on Metal1, Metal5 and TopMetal1 with the supply pins on TopMetal1, nothing on TopMetal2, and the scan chains traced from scan_in to scan_out (16 chains, chain 15 hclk alone, every flop on exactly one chain, no chain ending on a synchronizer first stage, scan_en reaching every flop through buffers). On the placed design it passes all 69 checks. On a copy of the DEF with history 2 turned R180 it fails the orientation check and exits 1.

@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+The chip's network solver carries four copies of ``fdl``. Each is the same hardened block, placed as a macro with its solver links facing the solver and its AHB, clock, reset and test pins facing the fabric. This page lists what the chip must provide and what the hand-off views contain.
+
+Clocks
+------
+
+============  ===========  ===================================================================
+Clock         Period       Notes
+============  ===========  ===================================================================
+clk           7.8125 ns    Drive with the equivalent of sg13g2_buf_8. The block's tree starts
+                           at the pin, so the Liberty view's arcs include the insertion delay.
+hclk          20 ns        Asynchronous to clk. The block times its crossings internally.
+both, shift   40 ns        Mode shift, test_mode = 1 and scan_en = 1.
+============  ===========  ===================================================================
+
+The solver links are budgeted at 3.1 ns input and output delay from the mean clock arrival, because the solver is adjacent. The solver's own launch and capture registers must therefore sit on the same clock branch as the block's ``clk`` pin, within the skew that the chip's tree allows. The AHB ports are budgeted at 11 ns.
+
+Resets
+------
+
+rst_n is asynchronous and may change at any time. The block synchronizes it, and it must stay low for at least 16 ``clk`` cycles and 100 ns. hresetn must be released synchronously to ``hclk`` and stay low for at least 4 ``hclk`` cycles. Either reset may be applied alone, with the effects given in the Interface document.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS, running north to south. The chip's TopMetal2 grid feeds them where its straps cross. The block's IR-drop figure is computed with feed points on every TopMetal1 strap at those crossings, assuming horizontal TopMetal2 straps of each net at a pitch of 200 um. The block is sized for 2% static drop from those points, so that the chip's own TopMetal2 drop may take up to 1% within the specification's 3% per rail. TopMetal2 is left entirely to the chip. The TopMetal2 spacing rule of the kit (TM2.bR) is therefore the chip's to meet.
+
+Test
+----
+
+Sixteen scan chains: chains 0 to 14 on ``clk``, chain 15 on ``hclk``. scan_en must be held low and test_mode low in functional operation. In shift mode every SRAM is disabled, so shift never writes a memory. The SRAMs' BIST ports are tied off inside the block and are not reachable from the chip.
+
+Hand-off views
+--------------
+
+``make views`` builds, from a clean checkout, the views below in ``build/views/``.
+
+================  ====================================================================
+View              Content
+================  ====================================================================
+fdl.gds           Merged layout with the kit's cells and SRAMs
+fdl.lef           Abstract: outline, pins, obstructions on Metal1 to Metal5, supply straps
+fdl_slow.lib      Timing model at slow 1.08 V 125 C
+fdl_fast.lib      Timing model at fast 1.32 V -40 C
+fdl_typ.lib       Timing model at typical 1.20 V 25 C
+fdl.v             Final netlist with scan
+fdl_CORNER.spef   Parasitics per corner
+fdl_func.sdc      Constraints of mode func, fdl_shift.sdc those of mode shift
+================  ====================================================================
+
+The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output.

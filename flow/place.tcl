@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+
+read_db $::env(RESULTS_DIR)/2_2_pdn.odb
+read_sdc $::env(SDC_FILE)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# ESTIMATES
+set_wire_rc -signal -layers $wire_layers_signal
+set_wire_rc -clock -layers $wire_layers_clock
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/3_place_setup.rpt
+report_worst_slack -max -digits 3 > $reports/3_place_slack.rpt
+report_tns -max -digits 3 >> $reports/3_place_slack.rpt
+report_design_area >> $reports/3_place_slack.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+# Band use is the area of the cells whose centre lies in the band, over the band. The band's own
+# registers are counted where they landed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set boxes [band_boxes $block]
+set core [$block getCoreArea]
+dict set boxes spine [list [$core xMin] [$core yMin] \
+    [tcl::mathfunc::min {*}[lmap {band box} $boxes { lindex $box 0 }]] [$core yMax]]
+set used [dict map {band box} $boxes { expr 0 }]
+set own {}
+set home {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    set inside ""
+    dict for {band box} $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            dict incr used $band [expr {[$master getWidth] * [$master getHeight]}]
+            set inside $band
+            break
+        }
+    }
+    if {[$master getName] ni [dict values $scan_twins]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {band patterns} $band_registers {
+        if {[llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+            dict incr own $band
+            if {$inside eq $band} { dict incr home $band }
+            break
+        }
+    }
+}
+set file [open $reports/3_place_bands.rpt w]
+puts $file [format "%-6s %8s %8s %8s %8s  %14s  %6s  %s" band x1 y1 x2 y2 cells use "own registers inside"]
+dict for {band box} $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    set registers [expr {[dict exists $own $band] ? "[expr {[dict exists $home $band] ? [dict get $home $band] : 0}] of [dict get $own $band]" : "-"}]
+    set line [format "%-6s %8.2f %8.2f %8.2f %8.2f  %10.0f um2  %5.1f%%  %s" $band \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] \
+        [expr {[dict get $used $band] / double($dbu * $dbu)}] [expr {100 * [dict get $used $band] / $area}] $registers]
+    puts $file $line
+    puts "PLACE band $line"
+}
+close $file
+
+# OUTPUT
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $::env(RESULTS_DIR)/1_floorplan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+# SWAP
+# The scan twin has two pins more, so the flop is rebuilt under its own name rather than swapped in place.
+set swapped {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master]} continue
+    set twin [$db findMaster [dict get $scan_twins $master]]
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $pins {
+        [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm $scan_enable_pin] connect $scan_enable
+    dict incr swapped "$master [$twin getName]"
+}
+dict for {pair count} $swapped {
+    puts "SCAN swapped [format %6d $count] [join $pair { to }]"
+}
+
+# CHECK
+set plain {}
+foreach cell [all_registers -cells] {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {$master ni [dict values $scan_twins] && $master ni $clock_gate_masters && $master ne $sram_master} {
+        dict incr plain $master
+    }
+}
+if {[dict size $plain]} {
+    error "SCAN registers without a scan twin: $plain"
+}
+
+# OUTPUT
+write_db $::env(RESULTS_DIR)/2_1_scan.odb
+write_def $::env(RESULTS_DIR)/2_1_scan.def
