@@ -1,7 +1,7 @@
 Interface
 =========
 
-The unit has three interfaces: the solver ingress and egress links on the core clock ``clk``, the AHB-Lite slave on the fabric clock ``hclk``, and the test ports. All outputs come from registers, apart from ``hreadyout`` and ``hresp``, which follow AHB-Lite, and the stitched ``scan_out`` chains.
+The unit has three interfaces: the solver ingress and egress links on the core clock ``clk``, the AHB-Lite slave on the fabric clock ``hclk``, and the test ports. Outputs come from registers, apart from ``sol_out_data``, which selects between two held beats and is zero while no beat is valid, and ``scan_out``, which is gated by ``scan_en``.
 
 Ports
 -----
@@ -104,7 +104,7 @@ Cycle 0 is the rising edge of ``clk`` at which beat 3 of step n is transferred.
 AHB-Lite slave
 --------------
 
-The slave follows AHB-Lite. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Registers that live in the core domain are reached through the clock crossing, and their accesses insert wait states (``hreadyout`` low) for the round trip, typically 4 to 6 ``hclk`` cycles. ERROR is the usual two-cycle response. ``hrdata`` is zero in every cycle except the one that completes a read with OKAY.
+The slave follows AHB-Lite. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Registers that live in the core domain are reached through the clock crossing, and their accesses insert wait states (``hreadyout`` low) for the round trip, typically 8 to 11 ``hclk`` cycles. ERROR is the usual two-cycle response. ``hrdata`` is zero in every cycle except the one that completes a read with OKAY.
 
 Every access is 32 bits wide and aligned. An access with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` other than zero gets ERROR and changes nothing.
 
@@ -134,7 +134,7 @@ CTRL.RUN
   Writing 1 while the run is stopped starts a run: the ingress holding registers, the step count, both incident-wave banks and all six history memories are cleared, and the first bulk follows. Writing 1 while running changes nothing. Writing 0 while running requests a stop. Writing 0 while stopped changes nothing. A read returns the last value written since the core reset.
 
 STATUS
-  CORE_READY is 1 when the core domain is out of reset and its half of the crossing is ready. It is read in the ``hclk`` domain without the core, like the rest of STATUS, from synchronized copies that lag the core by up to four ``hclk`` cycles. RUNNING is 1 from a run start until the stop has completed. ACC_OVF, SAT and FRAME_ERR are sticky. Writing 1 to one of them clears it. Writing STATUS needs the core.
+  CORE_READY is 1 when the core domain is out of reset and its half of the crossing is ready. After rst_n rises it returns about 19 ``clk`` cycles plus 3 ``hclk`` cycles later. It is read in the ``hclk`` domain without the core, like the rest of STATUS, from synchronized copies that lag the core by up to four ``hclk`` cycles. RUNNING is 1 from a run start until the stop has completed. ACC_OVF, SAT and FRAME_ERR are sticky. Writing 1 to one of them clears it. Writing STATUS needs the core.
 
 ACC_OVF
   A lane accumulator left its 48-bit range. The accumulator wraps and the step goes on.

@@ -17,6 +17,7 @@ module fdl_egress
   output logic                                     sol_out_last
 );
 
+  logic [CONDUCTORS-1:0][SAMPLE_WIDTH-1:0] held_a;
   logic [CONDUCTORS-1:0][SAMPLE_WIDTH-1:0] held_b;
   logic                                    taken;
 
@@ -40,14 +41,16 @@ module fdl_egress
   always_ff @(posedge clk) begin
     for (int b = 0; b < PARTIAL_BEATS; b++) begin
       if (result_load[b]) begin
-        sol_out_data[2*b] <= result[0];
+        held_a[2*b] <= result[0];
         held_b[2*b] <= result[1];
-        sol_out_data[2*b+1] <= result[2];
+        held_a[2*b+1] <= result[2];
         held_b[2*b+1] <= result[3];
       end
     end
-    if (taken && !sol_out_last) sol_out_data <= held_b;
   end
+
+  // The link shows zeros while no beat is valid.
+  assign sol_out_data = !sol_out_valid ? '0 : sol_out_last ? held_b : held_a;
 
   // ASSERTIONS
   load_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|result_load) || empty);
