@@ -288,10 +288,12 @@ set ports [lmap bterm [$block getBTerms] { $bterm getName }]
 set die_height [format %.2f [expr {$core_uy + $margin_top}]]
 set middle [format %.2f [expr {$die_height / 2}]]
 set spine_ux [format %.2f [expr {$west_x / double($dbu) - $macro_halo_x}]]
+# The south pins keep clear of band C's mouth, where the wires of history 4 and 5 enter the spine.
+set south_ux [format %.2f [expr {$spine_ux * $pins_south_share}]]
 set sides [list \
     $pins_west_upper left:$middle-$die_height \
     $pins_west_lower left:0-$middle \
-    $pins_south bottom:0-$spine_ux]
+    $pins_south bottom:0-$south_ux]
 set assigned {}
 foreach {patterns region} $sides {
     set names {}

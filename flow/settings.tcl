@@ -36,13 +36,14 @@ set band_registers {
 }
 set band_min_rows 8
 set band_route_layers {Metal3 Metal5}
-set band_route_share 0.5
+set band_route_share 0.4
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
 # PINS
 set pins_west_upper {sol_in_*}
 set pins_west_lower {sol_out_*}
 set pins_south {clk rst_n h* test_mode scan_*}
+set pins_south_share 0.7
 set pin_layers_west {Metal3}
 set pin_layers_south {Metal2 Metal4}
 set pin_corner_avoidance 20.0

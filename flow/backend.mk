@@ -1,0 +1,91 @@
+# SETTINGS
+ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)
+include flow/flow.mk
+endif
+
+KIT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech
+PNR_CPUS ?= 0-7
+BACKEND_RUN = $(PIN_CPUS) $(PNR_CPUS) $(PNR_RUN)
+
+export PLACE_DB ?= $(PNR_DIR)/3_place.odb
+export FUNC_SDC ?= constraints/fdl_func.sdc
+export SHIFT_SDC ?= constraints/fdl_shift.sdc
+export RCX_RULES ?= $(KIT_TECH)/librelane/openrcx/IHP_rcx_patterns.rules
+GDS_MAP ?= $(KIT_TECH)/klayout/tech/sg13g2.map
+GDS_FILES ?= $(SG13G2)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SG13G2)/sg13g2_sram/gds/$(SRAM).gds
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# clock tree
+# A slew of 0.2 ns at the slow corner keeps clock pins under 150 ps at the typical one.
+export CTS_MAX_SLEW ?= 0.2
+export CTS_MAX_SKEW ?= 0.15
+export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export SRAM_CLOCK_LEAD ?= 0.3
+export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
+export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+
+# timing repair
+# HOLD_UNCERTAINTY must equal the SDC's hold uncertainty, which the SRAM margin replaces at their pins.
+export SETUP_SLACK_MARGIN ?= 0.0
+export HOLD_SLACK_MARGIN ?= 0.03
+export SRAM_HOLD_MARGIN ?= 0.1
+export HOLD_UNCERTAINTY ?= 0.04
+
+# routing
+# Global routing leaves these shares of each layer to the detailed router, most on the low layers that the cells' pins crowd.
+export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export MIN_ROUTING_LAYER ?= Metal2
+export MAX_ROUTING_LAYER ?= Metal5
+export ANTENNA_CELL ?= sg13g2_antennanp
+export ANTENNA_MARGIN ?= 10
+export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# checks
+CLOCK_SLEW_LIMIT ?= 0.5
+HOLD_BUFFER_LIMIT ?= 2.0
+
+# STAGES
+.PHONY: cts route finish views picture check-clock-slew check-hold-buffers
+
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/final.gds
+views: $(PNR_DIR)/final_slow.lib $(PNR_DIR)/final_fast.lib
+picture: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC)
+	$(BACKEND_RUN) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
+
+$(PNR_DIR)/5_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/4_cts.odb
+	$(BACKEND_RUN) -log $(PNR_DIR)/5_route.log flow/route.tcl
+
+$(PNR_DIR)/final.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
+	$(BACKEND_RUN) -log $(PNR_DIR)/6_finish.log flow/finish.tcl
+
+$(PNR_DIR)/final.gds: flow/merge_gds.py $(PNR_DIR)/final.odb
+	$(PYTHON_EXE) flow/merge_gds.py --def $(PNR_DIR)/final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --gds $(GDS_FILES) --map $(GDS_MAP) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+# Each corner's view is written in a session of its own.
+$(PNR_DIR)/final_%.lib: flow/views.tcl $(PNR_DIR)/final.odb
+	VIEW_CORNER=$* $(BACKEND_RUN) -log $(PNR_DIR)/6_views_$*.log flow/views.tcl
+
+# The picture is drawn by OpenROAD from the DEF.
+$(PNR_DIR)/final.png: flow/final_picture.tcl $(PNR_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/final_picture.tcl
+
+# CHECKS
+# One session a corner and mode, as at sign-off; every one runs, and the target fails if any fails.
+check-clock-slew: $(PNR_DIR)/final.odb
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    $(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl > $(PNR_DIR)/6_clock_slew_$${corner}_$$mode.log 2>&1; \
+	    result=$$?; grep '^check_clock_slew' $(PNR_DIR)/6_clock_slew_$${corner}_$$mode.log \
+	        || echo "check_clock_slew $$corner $$mode: no result, see $(PNR_DIR)/6_clock_slew_$${corner}_$$mode.log"; \
+	    test $$result -eq 0 || status=1; \
+	done; done; exit $$status
+
+check-hold-buffers: $(PNR_DIR)/final.odb
+	@HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) -no_init -exit scripts/check_hold_buffers.tcl \
+	    > $(PNR_DIR)/6_hold_buffers.log 2>&1; result=$$?; grep '^check_hold_buffers' $(PNR_DIR)/6_hold_buffers.log \
+	    || echo "check_hold_buffers: no result, see $(PNR_DIR)/6_hold_buffers.log"; exit $$result

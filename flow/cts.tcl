@@ -1,0 +1,217 @@
+set design_db $::env(PLACE_DB)
+source [file join [file dirname [info script]] scenes.tcl]
+set units [$block getDbUnitsPerMicron]
+
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock edge reaches [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2}
+}
+
+# distance of an SRAM clock pin from its lead, late counting double
+proc lead_miss {clock_pin around} {
+    set late [expr {$::env(SRAM_CLOCK_LEAD) - [mean_arrival $around func_slow] + [clock_arrival $clock_pin func_slow]}]
+    expr {$late > 0 ? 2 * $late : -$late}
+}
+
+proc get_location {pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    lmap value [$inst getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }
+}
+
+proc insert_delay {cell pin location} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay_net -location $location]
+    estimate_parasitics -placement
+    return $buffer
+}
+
+proc remove_delay {buffer pin} {
+    set block [ord::get_db_block]
+    set feed [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    set spare [get_nets -of_objects $pin]
+    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin name]]
+    $iterm disconnect
+    $iterm connect [$block findNet [get_full_name $feed]]
+    delete_instance $buffer
+    delete_net $spare
+    estimate_parasitics -placement
+}
+
+proc mean_arrival {pins scene} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# CLOCK TREES
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $max_fanout -max_slew $::env(CTS_MAX_SLEW) \
+    -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# The tree builder balances each SRAM gate with the registers and ignores pin latencies. The gate is
+# hung on a net higher up its branch, one level at a time, until it is early enough. It hangs there
+# through a tap buffer by the net's driver (by the root buffer on the port's net), so that its long
+# wire loads the tap alone. Delay cells in front of the gate then take up what is too early.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [get_cells [$inst getName]] }
+}
+set lead_table {}
+set keep {}
+foreach macro $macros {
+    set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
+    set gate [get_property [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] instance]
+    if {![get_property $gate is_clock_gate]} { error "[get_full_name $macro] is not clocked through a clock gate" }
+    set gate_clock [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
+
+    set around {}
+    foreach pin [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only] {
+        lappend around {*}[get_pins -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
+    }
+    foreach pin [get_fanin -to [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"] -startpoints_only] {
+        if {[get_property $pin is_register_clock] && [get_property $pin instance] ni $macros} {
+            lappend around $pin
+        }
+    }
+
+    set net [get_nets -of_objects $gate_clock]
+    set leaf $net
+    set hung $gate_clock
+    set moves 0
+    while {[lead_miss $clock_pin $around] > 0.05} {
+        set next ""
+        while {$next eq ""} {
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {$driver eq "" || ![get_property [get_property $driver instance] is_buffer]} break
+            set net [get_nets -of_objects [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]]
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $max_fanout} { set next $net }
+        }
+        if {$next eq ""} break
+        set iterm [[$block findInst [get_full_name [get_property $hung instance]]] findITerm [get_property $hung name]]
+        $iterm disconnect
+        $iterm connect [$block findNet [get_full_name $next]]
+        set source [get_pins -of_objects $next -filter "direction == output"]
+        if {$source eq ""} { set source [lindex [get_pins -of_objects $next -filter "direction == input"] 0] }
+        set spot [get_location $source]
+        if {$hung eq $gate_clock} {
+            set tap [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $gate_clock] \
+                -buffer_name sram_clock_tap -net_name sram_clock_tap_net -location $spot]
+            lappend keep $tap [get_nets -of_objects $gate_clock]
+            set hung [get_pins -of_objects $tap -filter "direction == input"]
+        } else {
+            [$block findInst [get_full_name $tap]] setLocation {*}[lmap value $spot { expr {round($value * $units)} }]
+        }
+        incr moves
+        estimate_parasitics -placement
+    }
+
+    # leaf buffers left without loads
+    while {$moves > 0 && [llength [get_pins -of_objects $leaf -filter "direction == input"]] == 0} {
+        set driver [get_pins -of_objects $leaf -filter "direction == output"]
+        if {$driver eq "" || ![get_property [get_property $driver instance] is_buffer]} break
+        set buffer [get_property $driver instance]
+        set upper [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+        delete_instance $buffer
+        delete_net $leaf
+        set leaf $upper
+    }
+
+    # Delay cells go in front of the gate one at a time, each the one of the list that brings the gate
+    # nearest the target; arriving late counts double, since the SRAM's inputs have time to spare.
+    set location [get_location $gate_clock]
+    set delays 0
+    while {$delays < 8 && [set miss [lead_miss $clock_pin $around]] > 0.05} {
+        set best ""
+        foreach cell $::env(SRAM_CLOCK_DELAY_CELLS) {
+            set buffer [insert_delay $cell $gate_clock $location]
+            set cost [lead_miss $clock_pin $around]
+            remove_delay $buffer $gate_clock
+            if {$cost < $miss && ($best eq "" || $cost < [lindex $best 1])} { set best [list $cell $cost] }
+        }
+        if {$best eq ""} break
+        set buffer [insert_delay [lindex $best 0] $gate_clock $location]
+        lappend keep $buffer [get_nets -of_objects $gate_clock]
+        incr delays
+    }
+    puts "SRAM clock of [get_full_name $macro]: gate moved up $moves nets, $delays delay cells"
+    lappend lead_table [list $macro $moves $delays $around]
+}
+
+# Repairs leave the moved gates and their buffers as they are.
+foreach object $keep {
+    set_dont_touch $object
+}
+
+# PORT BUDGETS
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# TIMING REPAIR
+set extra_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+sram_hold_margin $extra_margin
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend hold_cells $inst }
+}
+
+# LEGALIZATION
+detailed_placement
+check_placement
+estimate_parasitics -placement
+sram_hold_margin 0
+
+# OUTPUTS
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
+set list_file [open $::env(RESULTS_DIR)/4_hold_buffers.txt w]
+foreach inst $hold_cells { puts $list_file [$inst getName] }
+close $list_file
+
+# REPORTS
+set report [open $::env(RESULTS_DIR)/4_cts.rpt w]
+slack_table $report "placement estimate"
+puts $report "\nsram                                          moved  delays  lead_slow  lead_fast  registers  hold_slack"
+foreach entry $lead_table {
+    lassign $entry macro moves delays around
+    set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
+    set row [list [get_full_name $macro] $moves $delays \
+        [expr {[mean_arrival $around func_slow] - [clock_arrival $clock_pin func_slow]}] \
+        [expr {[mean_arrival $around func_fast] - [clock_arrival $clock_pin func_fast]}] [llength $around]]
+    set worst ""
+    foreach pin [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    puts $report [format "%-45s %5d %7d %10.3f %10.3f %10d  %10.3f" {*}$row $worst]
+}
+puts $report "(lead: mean clock arrival at the registers around the SRAM less that at its clock pin;\
+    hold slack: worst over the scenes into its data pins, repaired to $::env(SRAM_HOLD_MARGIN) ns)"
+set hold_area 0.0
+foreach inst $hold_cells {
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+puts $report [format "\nhold buffers %d, area %.1f um2" [llength $hold_cells] $hold_area]
+close $report
+foreach scene {func_slow func_fast} {
+    report_clock_skew -scenes $scene >> $::env(RESULTS_DIR)/4_cts.rpt
+    report_clock_skew -hold -scenes $scene >> $::env(RESULTS_DIR)/4_cts.rpt
+    report_clock_latency -scenes $scene >> $::env(RESULTS_DIR)/4_cts.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(RESULTS_DIR)/4_cts.rpt
