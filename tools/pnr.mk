@@ -1,2 +1,3 @@
 PNR ?= laypnr
 PIN_CPUS ?= taskset -c
+ROUTE_OVERFLOW_CHECK ?= tools/route_overflow.sh
