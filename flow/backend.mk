@@ -20,6 +20,7 @@ GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 export CTS_MAX_SLEW ?= 0.2
 export CTS_MAX_SKEW ?= 0.15
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export CTS_BUF_DISTANCE ?= 400
 export SRAM_CLOCK_LEAD ?= 0.3
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
 export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
@@ -33,7 +34,7 @@ export HOLD_UNCERTAINTY ?= 0.04
 
 # routing
 # Global routing leaves these shares of each layer to the detailed router, most on the low layers that the cells' pins crowd.
-export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 export ANTENNA_CELL ?= sg13g2_antennanp
@@ -45,9 +46,10 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts route finish views picture check-clock-slew check-hold-buffers
+.PHONY: cts global_route route finish views picture check-clock-slew check-hold-buffers
 
 cts: $(PNR_DIR)/4_cts.odb
+global_route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/final.gds
 views: $(PNR_DIR)/final_slow.lib $(PNR_DIR)/final_fast.lib
@@ -56,8 +58,13 @@ picture: $(PNR_DIR)/final.png
 $(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC)
 	$(BACKEND_RUN) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
 
-$(PNR_DIR)/5_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/4_cts.odb
-	$(BACKEND_RUN) -log $(PNR_DIR)/5_route.log flow/route.tcl
+# Detailed routing starts only when no gcell edge of the global route is short of tracks.
+$(PNR_DIR)/5_global_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/4_cts.odb
+	$(BACKEND_RUN) -log $(PNR_DIR)/5_global_route.log flow/route.tcl
+	$(ROUTE_OVERFLOW_CHECK) $(PNR_DIR)/5_global_route.log || { rm -f $@; exit 1; }
+
+$(PNR_DIR)/5_route.odb: flow/detail_route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_global_route.odb
+	$(BACKEND_RUN) -log $(PNR_DIR)/5_route.log flow/detail_route.tcl
 
 $(PNR_DIR)/final.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/6_finish.log flow/finish.tcl

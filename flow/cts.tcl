@@ -49,8 +49,12 @@ proc mean_arrival {pins scene} {
 
 # CLOCK TREES
 estimate_parasitics -placement
+# The upper levels span the core, so their wires are cut into buffered pieces to keep the slew at
+# the next level's input under the clock limit after extraction.
+set tree_options {}
+if {$::env(CTS_BUF_DISTANCE) > 0} { lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE) }
 clock_tree_synthesis -sink_clustering_size $max_fanout -max_slew $::env(CTS_MAX_SLEW) \
-    -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters
+    -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters {*}$tree_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

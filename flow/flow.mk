@@ -10,6 +10,7 @@ SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export DESIGN_NAME = fdl
 export SYNTH_NETLIST_FILES ?= build/synth/fdl.v
 export SDC_FILE ?= constraints/fdl_func.sdc
+export WIRE_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export RESULTS_DIR = $(PNR_DIR)
 export REPORTS_DIR = $(PNR_DIR)/reports
 # Sign-off reads the layout with the flow platform's technology LEF, whose via rules are named apart

@@ -7,11 +7,28 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # ESTIMATES
+# The technology LEF gives a quarter of the routed wire resistance and half its capacitance. The
+# platform's layer values, fitted to extraction, are read first, and the layer averages come from them.
+source $::env(WIRE_RC_TCL)
 set_wire_rc -signal -layers $wire_layers_signal
 set_wire_rc -clock -layers $wire_layers_clock
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
+
+# ROW ENDS
+# Wires that leave a band for the spine turn north or south at the west ends of the macro rows,
+# and the first global routes overflowed there. Cells at the row ends are therefore kept sparse.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+dict for {row box} [macro_row_boxes $block] {
+    lassign [lmap value $box { expr {$value / double($dbu)} }] west bottom east top
+    create_blockage -region [list [expr {$west - $row_end_width}] [expr {max($bottom - $row_end_margin, $core_bottom)}] \
+        $west [expr {min($top + $row_end_margin, $core_top)}]] -max_density $row_end_density
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -28,6 +28,7 @@ proc slack_table {channel parasitics} {
 }
 
 # ESTIMATES
+source $::env(WIRE_RC_TCL)
 set_wire_rc -signal -layers $wire_layers_signal
 set_wire_rc -clock -layers $wire_layers_clock
 set_dont_use $dont_use_cells

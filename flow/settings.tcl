@@ -90,6 +90,9 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # PLACEMENT
 set place_density 0.62
+set row_end_width 200.0
+set row_end_margin 40.0
+set row_end_density 20
 set max_fanout 8
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set wire_layers_signal {Metal2 Metal3 Metal4}
