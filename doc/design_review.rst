@@ -19,32 +19,32 @@ First review
      - The incident wave was overwritten one step before use. With tau = 2, stored 2H[0][0][0] = 1.0 and i[A][0](0) = 1000, the plan gave w[B][0](1) = 500 where the equations give 0.
      - high
      - Two q banks selected by step parity.
-     - Bench run ``test=r1``, and the model case ``r1`` in ``test=vectors``.
+     - Bench run ``test=waves`` (section r1), and the model case ``r1`` in ``test=vectors``.
    * - R2
      - The first read of the newest wave (tau = 2, k = 0) was named as k = 1, so an interlock built for k = 1 would read w(n-480).
      - low
      - Each group's first history read is issued after the step's wave write.
-     - Bench run ``test=r2`` (tau = 2 on sources 0 and 3) and an RTL assertion in the sequencer.
+     - Bench run ``test=waves`` (section r2, tau = 2 on sources 0 and 3) and an RTL assertion in the sequencer.
    * - R3
      - A reset of one domain alone left the toggle pair of a crossing out of step, so the core saw a new request with reset data, or replayed the last command.
      - high
      - Every crossing register is reset by either reset, and the AHB side issues nothing until the core reports that it is out of reset.
-     - Bench run ``test=resets``.
+     - Bench runs ``test=crossing`` (section r3) and ``test=resets``.
    * - R4
      - With hresetn behind a synchronizer, a write in the first cycle after release was lost while the bus saw OKAY.
      - medium
      - hresetn is used directly in the hclk domain and timed as an AHB input.
-     - Bench run ``test=r4``.
+     - Bench run ``test=crossing`` (section r4).
    * - R5
      - rst_n asserted just before the edge that presents a coefficient write changed the address and enables inside the SRAM's setup window.
      - medium
      - Both edges of rst_n pass through the synchronizer.
-     - Bench run ``test=r5`` (reset in every cycle of a write sequence, then read-back).
+     - Bench run ``test=crossing`` (section r5, reset in each of 60 cycles of a write sequence, then read-back).
    * - R6
      - The first step after a run start waited behind the clear and the first bulk, about 1,030 cycles, and missed the latency.
      - low
      - Beat 3 is accepted only once the bulk is done, so latency counts from acceptance.
-     - Bench run ``test=r6``.
+     - Bench run ``test=waves`` (section r6).
    * - R7
      - Twelve lanes of about 31,000 um2 with their capture registers filled a 390 um band to 67 to 81%.
      - high
@@ -92,12 +92,12 @@ Second review
      - hresetn alone clears the request toggle while the core still holds 1. If the core resolves the toggle before it sees the reset, it executes a false request with data that is being cleared. A core reset during a pending write clears the acknowledge, and the bus gets OKAY for a lost write. RTL simulation gives both synchronizers equal delay, so tests alone do not show it.
      - high
      - Each side holds its half of the crossing in reset while it sees either reset. The toggles pass through two more stages than the reset indication and are ignored while it is seen. The held data has no reset.
-     - Bench run ``test=resets`` and assertions in the bridge and the slave.
+     - Bench runs ``test=resets`` and ``test=crossing``, and assertions in the bridge and the slave. A scratch simulation with a synchronizer model that resolves late at random passed 200 seeds, but it is not part of the project.
    * - S2
      - An asynchronous clear of the SRAM address and control registers, arriving late through the reset tree, moves A_ADDR inside the SRAM's hold window. Timing analysis does not follow reset-to-Q arcs, so nothing reports it.
      - high
      - Registers that drive SRAM inputs and clock-gate enables are reset synchronously, so ordinary setup and hold checks cover the reset.
-     - Bench run ``test=r5``, and setup and hold on those registers' D inputs at both corners.
+     - Bench run ``test=crossing`` (section r5), and setup and hold on those registers' D inputs at both corners in every sign-off run.
    * - S3
      - The point at which a run stops was undefined. Completing the step could wait forever for beat 3, and stopping at once left beats 0 to 2 held, so the next run took its first beat as beat 3.
      - medium

@@ -21,13 +21,16 @@ export CTS_MAX_SLEW ?= 0.2
 export CTS_MAX_SKEW ?= 0.15
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUF_DISTANCE ?= 400
-export SRAM_CLOCK_LEAD ?= 0.3
+export SRAM_CLOCK_LEAD ?= 0.4
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
-export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export SRAM_CLOCK_PIECE ?= 350
+export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_buf_2 sg13g2_buf_1
 
 # timing repair
 # HOLD_UNCERTAINTY must equal the SDC's hold uncertainty, which the SRAM margin replaces at their pins.
 export SETUP_SLACK_MARGIN ?= 0.0
+# The routed repair keeps a little margin, since its new cells change the routes around them.
+export ROUTED_SETUP_MARGIN ?= 0.05
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 export HOLD_UNCERTAINTY ?= 0.04
@@ -46,11 +49,12 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts global_route route finish views picture check-clock-slew check-hold-buffers
+.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers
 
 cts: $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
+repair_routed: $(PNR_DIR)/5_repair.odb
 finish: $(PNR_DIR)/final.gds
 views: $(PNR_DIR)/final_slow.lib $(PNR_DIR)/final_fast.lib
 picture: $(PNR_DIR)/final.png
@@ -66,7 +70,11 @@ $(PNR_DIR)/5_global_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $
 $(PNR_DIR)/5_route.odb: flow/detail_route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_global_route.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/5_route.log flow/detail_route.tcl
 
-$(PNR_DIR)/final.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
+# The last violations after extraction are repaired on the routed database.
+$(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
+	$(BACKEND_RUN) -log $(PNR_DIR)/5_repair.log flow/repair_routed.tcl
+
+$(PNR_DIR)/final.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_repair.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/6_finish.log flow/finish.tcl
 
 $(PNR_DIR)/final.gds: flow/merge_gds.py $(PNR_DIR)/final.odb

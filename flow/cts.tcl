@@ -127,6 +127,26 @@ foreach macro $macros {
         set leaf $upper
     }
 
+    # The tap stands by the driver of a higher net, so its wire to the gate can run for a millimetre.
+    # Repeaters split it into pieces short enough for the clock slew limit after extraction.
+    if {$moves > 0} {
+        set near [get_location [get_pins -of_objects $tap -filter "direction == output"]]
+        set far [get_location $gate_clock]
+        set length [expr {abs([lindex $far 0] - [lindex $near 0]) + abs([lindex $far 1] - [lindex $near 1])}]
+        set pieces [expr {int(ceil($length / $::env(SRAM_CLOCK_PIECE)))}]
+        set load $gate_clock
+        for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
+            set share [expr {double($piece) / $pieces}]
+            set spot [list [expr {[lindex $near 0] + $share * ([lindex $far 0] - [lindex $near 0])}] \
+                           [expr {[lindex $near 1] + $share * ([lindex $far 1] - [lindex $near 1])}]]
+            set repeater [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $load] \
+                -buffer_name sram_clock_repeater -net_name sram_clock_repeater_net -location $spot]
+            lappend keep $repeater [get_nets -of_objects $load]
+            set load [get_pins -of_objects $repeater -filter "direction == input"]
+        }
+        estimate_parasitics -placement
+    }
+
     # Delay cells go in front of the gate one at a time, each the one of the list that brings the gate
     # nearest the target; arriving late counts double, since the SRAM's inputs have time to spare.
     set location [get_location $gate_clock]

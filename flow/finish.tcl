@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set design_db $::env(RESULTS_DIR)/5_route.odb
+set design_db $::env(RESULTS_DIR)/5_repair.odb
 source [file join [file dirname [info script]] scenes.tcl]
 set final $::env(RESULTS_DIR)/final
 
@@ -48,3 +48,14 @@ set report [open $final.rpt w]
 slack_table $report "extracted"
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $final.rpt
+
+# UNROUTED NETS
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set report [open $final.rpt a]
+puts $report "unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
+close $report

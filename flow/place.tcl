@@ -30,17 +30,34 @@ dict for {row box} [macro_row_boxes $block] {
         $west [expr {min($top + $row_end_margin, $core_top)}]] -max_density $row_end_density
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so the outside load never lands on inner logic.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# The test inputs are constant in mode func, so the port buffering above passes them by. They get
+# their buffers once the chains and the enable tree are in.
+foreach name $port_buffer_inputs {
+    foreach port [get_ports $name] {
+        set net [get_nets -of_objects $port]
+        if {$net eq "" || [llength [get_pins -of_objects $net]] == 0} continue
+        insert_buffer -buffer_cell $port_buffer_cell -net [get_full_name $net] \
+            -buffer_name port_buffer -net_name port_buffer_net
+    }
+}
 global_placement -incremental -density $place_density
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+# Rebuffering for setup can leave a small driver on a long wire, so slew and load are repaired again.
+repair_design
 detailed_placement
 check_placement
 

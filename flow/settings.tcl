@@ -93,6 +93,8 @@ set place_density 0.62
 set row_end_width 200.0
 set row_end_margin 40.0
 set row_end_density 20
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_inputs {test_mode scan_en scan_in*}
 set max_fanout 8
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set wire_layers_signal {Metal2 Metal3 Metal4}

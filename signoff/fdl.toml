@@ -1,4 +1,4 @@
-include = "signoff/fdl.limits.toml"
+include = ["signoff/fdl.limits.toml", "signoff/fdl.feeds.toml"]
 design = "design.json"
 
 [vars]
@@ -19,6 +19,11 @@ sdc = ["constraints/fdl_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdl_shift.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "activity_from_ns"
+to_ns = "activity_to_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,65 @@
+set ::clock_tree_built 1
+set design_db $::env(RESULTS_DIR)/5_route.odb
+source [file join [file dirname [info script]] scenes.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set stage $::env(RESULTS_DIR)/5_repair
+
+# EXTRACTED PARASITICS
+# The same extraction and corner scaling as the final stage, so that repair sees the sign-off view.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef ${stage}_nominal.spef
+set nominal [open ${stage}_nominal.spef]
+set text [read $nominal]
+close $nominal
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef [open ${stage}_$corner.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $spef
+}
+foreach scene $scenes {
+    read_spef -corner $scene ${stage}_[lindex [split $scene _] 1].spef
+}
+set report [open ${stage}.rpt w]
+slack_table $report "extracted, before repair"
+close $report
+
+# REPAIR
+# Only the last endpoints are left at this stage, so new cells go in beside the routed ones and only
+# the nets whose pins changed are routed again.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+global_route -start_incremental
+sram_hold_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+sram_hold_margin 0
+detailed_placement
+global_route -end_incremental -allow_congestion
+set list_file [open ${stage}_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { puts $list_file [$inst getName] }
+}
+close $list_file
+
+# ROUTE AND FILL
+detailed_route -output_drc ${stage}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [detailed_route_num_drvs]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# OUTPUTS
+write_db ${stage}.odb
+write_def ${stage}.def
+write_verilog ${stage}.v
+set report [open ${stage}.rpt a]
+puts $report "router violations: $violations"
+puts $report "antenna violations: [check_antennas]"
+puts $report "cells added: [llength [split [string trim [read [set file [open ${stage}_cells.txt]]]] \n]]"
+close $file
+close $report
+file delete ${stage}_nominal.spef

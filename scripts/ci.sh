@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Every landing: model self-checks, bench and mutants, the flow at full size to the routed layout,
+# early sign-off on the placed layout, the floorplan check, the routed layout's own reports and
+# equivalence of the last netlist.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+SIGNOFF=${SIGNOFF:-signoff}
+CONFIG=signoff/fdl.toml
+PNR_DIR=build/pnr
+started=$(date +%s)
+steps=0
+
+step() {
+    steps=$((steps + 1))
+    echo
+    echo "=== $1 ($(( $(date +%s) - started )) s)"
+}
+
+# MODEL
+step "reference model"
+python3 -m unittest model/test_model.py
+
+# RTL AND BENCH
+step "sign-off: lock, design, bench, coverage, mutants"
+$SIGNOFF run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# LAYOUT
+step "synthesis and placement"
+make synth place PNR_DIR=$PNR_DIR
+
+step "floorplan and scan check"
+make check-floorplan PNR_DIR=$PNR_DIR
+
+step "sign-off: early, on the placed layout"
+$SIGNOFF run $CONFIG --early $PNR_DIR/3_place.def --out build/signoff/ci-early
+
+step "clock tree, routing and the routed repair"
+make $PNR_DIR/final.odb PNR_DIR=$PNR_DIR
+
+step "routed layout reports"
+python3 scripts/check_flow.py $PNR_DIR signoff/pending
+
+# EQUIVALENCE
+step "equivalence of the routed netlist"
+make equiv EQUIV_NETLIST=$PNR_DIR/final.v
+
+echo
+echo "ci: $(( $(date +%s) - started )) s"
+echo "$((steps)) passed, 0 failed"
