@@ -24,8 +24,10 @@ bench:
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/early
 
-signoff: finish views check-clock-slew check-hold-buffers
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off, on a clean build of every stage, and the project's own checks.
+signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers
+	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final
 
 ci:
 	scripts/ci.sh

@@ -35,19 +35,18 @@ Sixteen scan chains: chains 0 to 14 on ``clk``, chain 15 on ``hclk``. scan_en mu
 Hand-off views
 --------------
 
-``make views`` builds, from a clean checkout, the views below in ``build/views/``.
+``make finish views`` builds, from a clean checkout, the views below in ``build/pnr/``.
 
-================  ====================================================================
-View              Content
-================  ====================================================================
-fdl.gds           Merged layout with the kit's cells and SRAMs
-fdl.lef           Abstract: outline, pins, obstructions on Metal1 to Metal5, supply straps
-fdl_slow.lib      Timing model at slow 1.08 V 125 C
-fdl_fast.lib      Timing model at fast 1.32 V -40 C
-fdl_typ.lib       Timing model at typical 1.20 V 25 C
-fdl.v             Final netlist with scan
-fdl_CORNER.spef   Parasitics per corner
-fdl_func.sdc      Constraints of mode func, fdl_shift.sdc those of mode shift
-================  ====================================================================
+======================  ====================================================================
+View                    Content
+======================  ====================================================================
+final.gds               merged layout with the kit's cells and SRAMs
+final.lef               abstract: outline, pins, obstructions on Metal1 to Metal5, supply straps
+final_slow.lib          timing model at slow 1.08 V 125 C
+final_fast.lib          timing model at fast 1.32 V -40 C
+final.v                 final netlist with scan
+final_slow.spef         parasitics at the slow corner (final_fast.spef at the fast one)
+final.sdc               constraints of mode func (final_shift.sdc those of mode shift)
+======================  ====================================================================
 
 The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output.

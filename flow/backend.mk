@@ -4,7 +4,7 @@ include flow/flow.mk
 endif
 
 KIT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech
-PNR_CPUS ?= 0-7
+PNR_CPUS ?= 0-5
 BACKEND_RUN = $(PIN_CPUS) $(PNR_CPUS) $(PNR_RUN)
 
 export PLACE_DB ?= $(PNR_DIR)/3_place.odb
@@ -23,14 +23,13 @@ export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUF_DISTANCE ?= 400
 export SRAM_CLOCK_LEAD ?= 0.4
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
-export SRAM_CLOCK_PIECE ?= 350
+export SRAM_CLOCK_PIECE ?= 500
 export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_buf_2 sg13g2_buf_1
 
 # timing repair
 # HOLD_UNCERTAINTY must equal the SDC's hold uncertainty, which the SRAM margin replaces at their pins.
 export SETUP_SLACK_MARGIN ?= 0.0
-# The routed repair keeps a little margin, since its new cells change the routes around them.
-export ROUTED_SETUP_MARGIN ?= 0.05
+export ROUTED_SETUP_MARGIN ?= 0.0
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 export HOLD_UNCERTAINTY ?= 0.04

@@ -3,7 +3,7 @@ include tools/pnr.mk
 
 PNR_DIR ?= build/pnr
 OPENROAD ?= openroad
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 SG13G2 = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
