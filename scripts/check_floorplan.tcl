@@ -160,7 +160,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     switch $side {
         west_upper { set ok [expr {[$box xMin] == [$die xMin] && $y >= $middle && $layer in $pin_layers_west}] }
-        west_lower { set ok [expr {[$box xMin] == [$die xMin] && $y < $middle && $layer in $pin_layers_west}] }
+        west_lower { set ok [expr {[$box xMin] == [$die xMin] && $y <= $middle && $layer in $pin_layers_west}] }
         south { set ok [expr {[$box yMin] == [$die yMin] && $x < $spine_edge && $layer in $pin_layers_south}] }
     }
     incr counted
