@@ -10,7 +10,7 @@ include flow/backend.mk
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/fdl.toml
 
-.PHONY: all bench early signoff ci model
+.PHONY: all bench early signoff ci model scan-shift xcheck
 
 all: finish views
 
@@ -24,8 +24,15 @@ bench:
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/early
 
+# Project checks: shift through every chain of the routed netlist, no unknown control output after reset.
+scan-shift: $(PNR_DIR)/final.odb
+	scripts/scan_shift.sh $(PNR_DIR)/final.v build/dft/scan_shift
+
+xcheck:
+	tools/xcheck.sh . build/xcheck
+
 # The whole sign-off, on a clean build of every stage, and the project's own checks.
-signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers
+signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers scan-shift xcheck
 	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final
 

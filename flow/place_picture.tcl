@@ -7,7 +7,7 @@ read_def $::env(RESULTS_DIR)/3_place.def
 
 # PICTURE
 # Cells, macros and the upper grid layers; signal pins and rails would hide the placement.
-save_image -width 2000 \
+save_image -width 800 \
     -display_option {Layers/* false} \
     -display_option {Layers/Metal5 true} \
     -display_option {Layers/TopMetal1 true} \
