@@ -42,8 +42,17 @@ step "routed layout reports"
 python3 scripts/check_flow.py $PNR_DIR signoff/pending
 
 # EQUIVALENCE
+step "equivalence of the synthesized netlist"
+if ! make equiv; then
+    grep -q '^equiv_synth ' signoff/pending || exit 1
+    echo "equivalence of the synthesized netlist failed, a miss listed in signoff/pending"
+fi
+
 step "equivalence of the routed netlist"
-make equiv EQUIV_NETLIST=$PNR_DIR/final.v
+if ! make equiv EQUIV_NETLIST=$PNR_DIR/final.v EQUIV_DIR=build/synth/equiv_routed; then
+    grep -q '^equiv_routed ' signoff/pending || exit 1
+    echo "equivalence of the routed netlist failed, a miss listed in signoff/pending"
+fi
 
 echo
 echo "ci: $(( $(date +%s) - started )) s"

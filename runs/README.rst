@@ -1,0 +1,208 @@
+Runs
+====
+
+One row a layout run, newest last. Each run is named by its build folder, and every run starts from synthesis of the RTL at the commit given. Slacks are at the slow corner in mode func with 5% derate and 0.25 ns setup uncertainty, hold at the fast corner. "Over adjusted" counts global-route edges over the capacity that the layer adjustments leave, "short" those over their real tracks. Area is the standard-cell and SRAM area after placement. Records of the runs that decided something are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Over adjusted / short (tracks)
+     - Router DRC
+     - Area (mm2)
+     - Record
+   * - place-a
+     - first floorplan and placement
+     - placement
+     - +0.094
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2.80
+     - `first placement <first_placement.rst>`_
+   * - lead
+     - scan_out gated by scan_en
+     - placement
+     - +0.124
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2.80
+     - `first placement <first_placement.rst>`_
+   * - cts-a
+     - clock tree, SRAM clock lead, global route
+     - global route
+     - +0.192 (estimate)
+     - 0
+     - +0.083
+     - 134 / not counted
+     - n/a
+     - 2.80
+     - `global route overflow <global_route_overflow.rst>`_
+   * - run2
+     - south pins off band C's mouth, band C from 106 to 132 um
+     - global route
+     - +0.189 (estimate)
+     - 0
+     - +0.062
+     - 148 / not counted
+     - n/a
+     - 2.80
+     - `global route overflow <global_route_overflow.rst>`_
+   * - run3
+     - sparse cells at the west ends of the SRAM rows (120 um, 30%)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 106 / not counted
+     - n/a
+     - 2.80
+     - `global route overflow <global_route_overflow.rst>`_
+   * - run4
+     - run3 with adjustments 0.6 on Metal2, 0.4 on Metal3
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 53 / not counted
+     - n/a
+     - 2.80
+     - `global route overflow <global_route_overflow.rst>`_
+   * - run5
+     - row ends 200 um at 20%, adjustments 0.5 and 0.35
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 80 / 0
+     - n/a
+     - 2.80
+     - `global route overflow <global_route_overflow.rst>`_
+   * - run6
+     - row ends 200 um at 20%, adjustments 0.55 and 0.4
+     - detailed route and GDS
+     - -1.419 (extracted)
+     - -150.9
+     - +0.085
+     - 43 / 0
+     - 0
+     - 2.80
+     - `extracted timing <extracted_timing.rst>`_
+   * - run7
+     - clock-tree buffers every 150 um
+     - GDS
+     - -1.325 (extracted)
+     - -100.5
+     - +0.087
+     - 27 / not counted
+     - 0
+     - 2.80
+     - `extracted timing <extracted_timing.rst>`_
+   * - run8
+     - combiner region, clock on Metal4 and Metal5, buffers every 400 um
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 9,873 / 3,460
+     - n/a
+     - 2.80
+     - `extracted timing <extracted_timing.rst>`_
+   * - run9
+     - run8 without clock-tree buffer distance
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 10,891 / 3,754
+     - n/a
+     - 2.80
+     - `extracted timing <extracted_timing.rst>`_
+   * - run10 to run13
+     - combiner region with the clock on all layers, buffer distance 0 or 400 um
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - about 9,600 / about 3,000
+     - n/a
+     - 2.80
+     - `extracted timing <extracted_timing.rst>`_
+   * - run14
+     - fitted layer values for every estimate, no region
+     - GDS
+     - -0.131 (extracted)
+     - -0.181
+     - +0.028
+     - 40 / 0
+     - 0
+     - 2.83
+     - `extracted timing <extracted_timing.rst>`_
+   * - run15
+     - run14 with clock-tree buffers every 400 um
+     - GDS, whole sign-off
+     - +0.133 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 19 / 0
+     - 0
+     - 2.83
+     - `whole sign-off <signoff_run15.rst>`_
+   * - run16
+     - buffer-only SRAM clock delays, repair_design after setup repair
+     - GDS
+     - +0.411 (extracted)
+     - 0
+     - -0.017 (shift)
+     - 9 / 0
+     - 0
+     - 2.83
+     - `closing the routed layout <routed_closure.rst>`_
+   * - run17
+     - port buffers, repair on the routed database, SRAM clock repeaters
+     - GDS
+     - -0.148 (extracted)
+     - -6.178
+     - +0.100
+     - 531 / 0
+     - 0
+     - 2.83
+     - `closing the routed layout <routed_closure.rst>`_
+   * - run18
+     - SRAM clock lead 0.4 ns
+     - GDS, whole sign-off
+     - -0.015 (extracted)
+     - -0.015
+     - +0.095
+     - 443 / 0
+     - 0
+     - 2.83
+     - `closing the routed layout <routed_closure.rst>`_
+   * - run19
+     - run18 with 350 um repeater pieces and 0.05 ns routed setup margin
+     - GDS
+     - -0.079 (extracted)
+     - -0.222
+     - +0.092
+     - 587 / 0
+     - 0
+     - 2.83
+     - `closing the routed layout <routed_closure.rst>`_
+   * - run20
+     - run18's routed database, slew repair with the test inputs' case analysis lifted
+     - GDS, sign-off slack and electrical
+     - +0.046 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - as run18
+     - 0
+     - 2.83
+     - `closing the routed layout <routed_closure.rst>`_
