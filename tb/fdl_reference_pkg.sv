@@ -48,6 +48,85 @@ package fdl_reference_pkg;
     bit flag;                                           // wrapped or clamped
   } lane_sum;
 
+  // Counts errors by kind, taken as the message up to its first digit, and prints the first three of each.
+  class error_log;
+    int count;
+    int kinds [string];
+
+    function new();
+      count = 0;
+    endfunction
+
+    function int add(string message, int cycle);
+      string kind = message;
+      count++;
+      foreach (message[i])
+        if (message[i] >= "0" && message[i] <= "9") begin
+          kind = message.substr(0, i);
+          break;
+        end
+      if (!kinds.exists(kind)) kinds[kind] = 0;
+      kinds[kind]++;
+      if (kinds[kind] <= 3) $display("ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, cycle, message);
+      return count;
+    endfunction
+  endclass
+
+  // Delays that end on an even picosecond; the clocks of the bench toggle on odd ones.
+  class time_grid;
+    function real after(real now, real delay);
+      longint start = longint'(now * 1000.0);
+      longint target = start + longint'(delay * 1000.0);
+      if (target % 2 != 0) target++;
+      return target > start ? real'(target - start) / 1000.0 : 0.0;
+    endfunction
+  endclass
+
+  // AHB TRANSFERS
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [2:0] size;
+    logic [1:0] kind;
+    logic [31:0] data;
+    int expect_response;
+    bit compare;
+    logic [31:0] expected;
+    bit other;                                          // addressed to another slave
+    int wait_states;
+    int idle_before;
+    int busy_before;
+    int tag;
+  } bus_item;
+
+  class bus_requests;
+    int last_tag;
+
+    function new();
+      last_tag = 0;
+    endfunction
+
+    function bus_item make(bit write, logic [15:0] address, logic [31:0] data, int expect_response, bit compare,
+                           logic [31:0] expected, logic [2:0] size, int idle_before, logic [1:0] kind, int busy_before,
+                           bit other, int wait_states);
+      bus_item item;
+      item.write = write;
+      item.address = address;
+      item.size = size;
+      item.kind = kind;
+      item.data = data;
+      item.expect_response = expect_response;
+      item.compare = compare;
+      item.expected = expected;
+      item.other = other;
+      item.wait_states = wait_states;
+      item.idle_before = idle_before;
+      item.busy_before = busy_before;
+      item.tag = ++last_tag;
+      return item;
+    endfunction
+  endclass
+
   // STIMULUS STYLES
   localparam int QUIET = 0;
   localparam int REALISTIC = 1;

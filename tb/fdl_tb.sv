@@ -143,28 +143,25 @@ module fdl_tb;
   real activity_from_ns = -1.0;
   real activity_to_ns = -1.0;
 
-  int error_kinds [string];
+  error_log error_record = new();
 
-  // Prints the first errors of each kind, taken as the message up to its first digit.
   function automatic void record_error(string message);
-    string kind = message;
     if (finishing) return;
-    errors++;
-    foreach (message[i])
-      if (message[i] >= "0" && message[i] <= "9") begin
-        kind = message.substr(0, i);
-        break;
-      end
-    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
-    error_kinds[kind]++;
-    if (error_kinds[kind] <= 3) $display("ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, clk_edges, message);
+    errors = error_record.add(message, clk_edges);
   endfunction
 
-  // The verdict records its own errors directly, so that the two functions never call each other.
+  // The verdict process ends the run, so that the body of conclude is not repeated at every check.
+  bit halt = 1'b0;
+
   function automatic void bench_failure(string message);
     record_error(message);
-    if (errors >= error_limit) conclude();
+    if (errors >= error_limit) halt = 1'b1;
   endfunction
+
+  initial begin : verdict
+    wait (halt);
+    conclude();
+  end
 
   function automatic void note(string message);
     $display("INFO at %0.3f ns: %s", $realtime, message);
@@ -292,24 +289,9 @@ module fdl_tb;
   bit out_ready_low = 1'b0;
 
   // BUS MASTER STATE
-  typedef struct {
-    bit write;
-    logic [15:0] address;
-    logic [2:0] size;
-    logic [1:0] kind;
-    logic [31:0] data;
-    int expect_response;
-    bit compare;
-    logic [31:0] expected;
-    bit other;                                // addressed to another slave
-    int wait_states;
-    int idle_before;
-    int busy_before;
-    int tag;
-  } bus_item;
 
   bus_item bus_queue [$];
-  int bus_tag = 0;
+  bus_requests requests = new();
   int bus_result [int];
   logic [31:0] bus_data [int];
   int bus_started [int];                      // clk edge at which the address phase was taken
@@ -706,41 +688,15 @@ module fdl_tb;
   function automatic int bus_post(bit write, logic [15:0] address, logic [31:0] data = '0, int expect_response = OKAY,
                                   bit compare = 1'b0, logic [31:0] expected = '0, logic [2:0] size = WORD,
                                   int idle_before = 0, logic [1:0] kind = NONSEQ, int busy_before = 0);
-    bus_item item;
-    item.write = write;
-    item.address = address;
-    item.size = size;
-    item.kind = kind;
-    item.data = data;
-    item.expect_response = expect_response;
-    item.compare = compare;
-    item.expected = expected;
-    item.other = 1'b0;
-    item.wait_states = 0;
-    item.idle_before = idle_before;
-    item.busy_before = busy_before;
-    item.tag = ++bus_tag;
-    bus_queue.push_back(item);
-    return item.tag;
+    bus_queue.push_back(requests.make(write, address, data, expect_response, compare, expected, size, idle_before, kind,
+                                      busy_before, 1'b0, 0));
+    return requests.last_tag;
   endfunction
 
   function automatic int bus_post_other(int wait_states, bit write = 1'b0);
-    bus_item item;
-    item.write = write;
-    item.address = random_word(BUS_STREAM);
-    item.size = WORD;
-    item.kind = NONSEQ;
-    item.data = random_word(BUS_STREAM);
-    item.expect_response = EITHER;
-    item.compare = 1'b0;
-    item.expected = '0;
-    item.other = 1'b1;
-    item.wait_states = wait_states;
-    item.idle_before = 0;
-    item.busy_before = 0;
-    item.tag = ++bus_tag;
-    bus_queue.push_back(item);
-    return item.tag;
+    bus_queue.push_back(requests.make(write, random_word(BUS_STREAM), random_word(BUS_STREAM), EITHER, 1'b0, '0, WORD, 0,
+                                      NONSEQ, 0, 1'b1, wait_states));
+    return requests.last_tag;
   endfunction
 
   task automatic bus_wait(int tag, output int response, output logic [31:0] data);
@@ -2110,11 +2066,10 @@ module fdl_tb;
     end
   end
 
+  time_grid grid = new();
+
   task automatic pause(real delay);
-    longint now = longint'($realtime * 1000.0);
-    longint target = now + longint'(delay * 1000.0);
-    if (target % 2 != 0) target++;
-    if (target > now) #(real'(target - now) / 1000.0);
+    #(grid.after($realtime, delay));
   endtask
 
   // MAIN
