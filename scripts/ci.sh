@@ -10,6 +10,7 @@ CONFIG=signoff/fdl.toml
 PNR_DIR=build/pnr
 started=$(date +%s)
 steps=0
+listed=()
 
 step() {
     steps=$((steps + 1))
@@ -46,14 +47,17 @@ step "equivalence of the synthesized netlist"
 if ! make equiv; then
     grep -q '^equiv_synth ' signoff/pending || exit 1
     echo "equivalence of the synthesized netlist failed, a miss listed in signoff/pending"
+    listed+=(equiv_synth)
 fi
 
 step "equivalence of the routed netlist"
 if ! make equiv EQUIV_NETLIST=$PNR_DIR/final.v EQUIV_DIR=build/synth/equiv_routed; then
     grep -q '^equiv_routed ' signoff/pending || exit 1
     echo "equivalence of the routed netlist failed, a miss listed in signoff/pending"
+    listed+=(equiv_routed)
 fi
 
 echo
 echo "ci: $(( $(date +%s) - started )) s"
-echo "$((steps)) passed, 0 failed"
+echo "listed misses: ${#listed[@]} ${listed[*]}"
+echo "$((steps - ${#listed[@]})) passed, 0 failed"
