@@ -65,7 +65,10 @@
       "+test=stop",
       "+test=flow",
       "+test=registers",
-      "+test=limits"
+      "+test=limits",
+      "+test=crossing +seed=2",
+      "+test=resets +seed=2",
+      "+test=stop +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -140,8 +140,13 @@ module fdl_tb;
   int latency_count = 0;
   int step_time_count = 0;
   int total_steps = 0;
+  int malformed_steps = 0;
   real activity_from_ns = -1.0;
   real activity_to_ns = -1.0;
+  int clk_falls_made = 0;
+  int clk_falls_seen = 0;
+  int hclk_falls_made = 0;
+  int hclk_falls_seen = 0;
 
   error_log error_record = new();
 
@@ -258,7 +263,6 @@ module fdl_tb;
   int beat_count = 0;
   logic [143:0] held_beats [4];
   int good_steps = 0;                         // well-formed steps since the run start
-  int malformed_steps = 0;
   int last_step_edge = 0;
   int frame_end_edge = 0;
   int last_egress_edge = 0;
@@ -688,15 +692,17 @@ module fdl_tb;
   function automatic int bus_post(bit write, logic [15:0] address, logic [31:0] data = '0, int expect_response = OKAY,
                                   bit compare = 1'b0, logic [31:0] expected = '0, logic [2:0] size = WORD,
                                   int idle_before = 0, logic [1:0] kind = NONSEQ, int busy_before = 0);
-    bus_queue.push_back(requests.make(write, address, data, expect_response, compare, expected, size, idle_before, kind,
-                                      busy_before, 1'b0, 0));
-    return requests.last_tag;
+    bus_item item = requests.make(write, address, data, expect_response, compare, expected, size, idle_before, kind,
+                                  busy_before, 1'b0, 0);
+    bus_queue.push_back(item);
+    return item.tag;
   endfunction
 
   function automatic int bus_post_other(int wait_states, bit write = 1'b0);
-    bus_queue.push_back(requests.make(write, random_word(BUS_STREAM), random_word(BUS_STREAM), EITHER, 1'b0, '0, WORD, 0,
-                                      NONSEQ, 0, 1'b1, wait_states));
-    return requests.last_tag;
+    bus_item item = requests.make(write, random_word(BUS_STREAM), random_word(BUS_STREAM), EITHER, 1'b0, '0, WORD, 0,
+                                  NONSEQ, 0, 1'b1, wait_states);
+    bus_queue.push_back(item);
+    return item.tag;
   endfunction
 
   task automatic bus_wait(int tag, output int response, output logic [31:0] data);
@@ -2041,10 +2047,6 @@ module fdl_tb;
   bit settings_read = 1'b0;
   longint clk_half_ps = 3908;
   longint hclk_start_ps = 3;
-  int clk_falls_made = 0;
-  int clk_falls_seen = 0;
-  int hclk_falls_made = 0;
-  int hclk_falls_seen = 0;
 
   initial begin : core_clock
     wait (settings_read);
