@@ -99,7 +99,7 @@ Timing
 Cycle 0 is the rising edge of ``clk`` at which beat 3 of step n is transferred.
 
 * Latency: with ``sol_out_ready`` high, the transfer of h[B](n+1) (``sol_out_last``) takes place at cycle 24 or earlier. The bench figure ``latency_cycles`` is the worst such cycle number over a run.
-* Step time: with beats 0 to 2 of step n+1 held, ``sol_in_ready`` rises by cycle 600 or earlier, provided the egress beats of step n were taken. The bench figure ``step_cycles`` is the worst cycle at which that happens. At GROUPS = 2 it is about 530.
+* Step time: with beats 0 to 2 of step n+1 held, ``sol_in_ready`` rises by cycle 600 or earlier, provided the egress beats of step n were taken. The bench figure ``step_cycles`` is the worst cycle at which that happens. At GROUPS = 2 it is 520.
 
 AHB-Lite slave
 --------------

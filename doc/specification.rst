@@ -65,12 +65,12 @@ Ingress register, sample transport to both bands                    2
 Three k = 0 taps issued                                             3
 Operand registers, two-stage multiply and accumulate               4
 Partials to the combiner, three beats of 192 bits a group           4
-Group sum, rounding and saturation                                  2
-Egress register and two output beats                                3
-Total, against 24                                                  18
+Group sum, rounding and saturation into the egress register        2
+Two output beats                                                    2
+Total, against 24                                                  17
 =============================================================  ======
 
-A step takes the 504 words, a pause of about 8 cycles for the snapshot, and about 18 cycles of fill, drain and history writes, so the next beat 3 can be accepted about 530 cycles after the last one, against 600. At GROUPS = 1 a step takes about 1,040 cycles and needs 10 us steps, and at GROUPS = 3 about 360.
+A step takes the 504 words, a pause of 7 cycles for the snapshot, and about 9 cycles of fill, drain and history writes, so the next beat 3 can be accepted 520 cycles after the last one, against 600. At GROUPS = 1 a step takes 1,024 cycles and needs 10 us steps, and at GROUPS = 3 it takes 352.
 
 After a run start the clear of 512 cycles and the first bulk come before beat 3 of step 0 is accepted, about 1,040 cycles at GROUPS = 2.
 
