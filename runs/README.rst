@@ -26,7 +26,7 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - n/a
      - 2.80
      - `first placement <first_placement.rst>`_
-   * - lead
+   * - place-b
      - scan_out gated by scan_en
      - placement
      - +0.124

@@ -1,13 +1,13 @@
 First placement
 ===============
 
-Runs place-a and lead took the first full netlist (81,141 cells, GROUPS = 2) through floorplan, scan swap, grid, global placement, scan stitching and detailed placement. Both met setup at the slow corner with ideal clocks.
+Runs place-a and place-b took the first full netlist (81,141 cells, GROUPS = 2) through floorplan, scan swap, grid, global placement, scan stitching and detailed placement. Both met setup at the slow corner with ideal clocks.
 
 ========  ==========  =======  ====================================
 Run       WNS (ns)    TNS      Worst endpoint
 ========  ==========  =======  ====================================
 place-a   +0.094      0        coefficient bank 1 high, read_data[48]
-lead      +0.124      0        history 3, read_data[43]
+place-b   +0.124      0        history 3, read_data[43]
 ========  ==========  =======  ====================================
 
 The worst twenty paths all run from an SRAM's clock to the capture register at its DOUT pins: 6.77 ns clock to DOUT with derate, two inverters and a mux, 0.345 ns of scan-flop setup and 0.25 ns of uncertainty. Lanes follow at +0.34 ns and the combiner at +0.49 ns.
@@ -29,4 +29,4 @@ A placed lane is about 45,000 um2 against the plan's 31,000, so bands A and B wo
 Scan outputs
 ------------
 
-The early sign-off run on place-a failed the sdc check, because the func constraints gave the scan ports a budget that the locked limits do not give. In run lead the flow drives each scan_out through an AND with scan_en, so the outputs are constant in func, and scan_in is held by case analysis there. The early run then passed lock, sdc, constrained and exceptions, and the floorplan check passed 69 of 69 items.
+The early sign-off run on place-a failed the sdc check, because the func constraints gave the scan ports a budget that the locked limits do not give. In run place-b the flow drives each scan_out through an AND with scan_en, so the outputs are constant in func, and scan_in is held by case analysis there. The early run then passed lock, sdc, constrained and exceptions, and the floorplan check passed 69 of 69 items.
