@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-: "${GATESYN:?}" "${EQCHECK:?}" "${KIT:?}" "${GROUPS:?}" "${RTL_FILES:?}" "${EQUIV_NETLIST:?}" "${EQUIV_STAGES:?}"
+: "${GATESYN:?}" "${EQCHECK:?}" "${KIT:?}" "${DESIGN_GROUPS:?}" "${RTL_FILES:?}" "${EQUIV_NETLIST:?}" "${EQUIV_STAGES:?}"
 : "${EQUIV_DIR:?}" "${EQUIV_WALL_S:?}"
 RTL_INCLUDES=${RTL_INCLUDES:-}
 
@@ -32,7 +32,7 @@ remove=()
 if [ $scan = 1 ]; then
     remove=(--remove-port scan_out)
 fi
-"$GATESYN" ref --top fdl --lib "$stdcell_lib" --lib "$sram_lib" -G "GROUPS=$GROUPS" "${includes[@]}" "${remove[@]}" \
+"$GATESYN" ref --top fdl --lib "$stdcell_lib" --lib "$sram_lib" -G "GROUPS=$DESIGN_GROUPS" "${includes[@]}" "${remove[@]}" \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES 2> "$work/ref.log" \
     || { cat "$work/ref.log" >&2; exit 1; }
 
