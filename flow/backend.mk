@@ -23,7 +23,7 @@ export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUF_DISTANCE ?= 400
 export SRAM_CLOCK_LEAD ?= 0.4
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
-export SRAM_CLOCK_PIECE ?= 500
+export SRAM_CLOCK_PIECE ?= 400
 export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_buf_2 sg13g2_buf_1
 
 # timing repair

@@ -41,6 +41,74 @@ proc remove_delay {buffer pin} {
     estimate_parasitics -placement
 }
 
+# A repeater that lands on an SRAM is moved off it along y, to the nearer edge, so that legalization
+# does not carry it far up a macro row and leave one piece of the wire far too long.
+proc clear_of_macros {spot} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set margin 5.0
+    lassign $spot x start
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    set first ""
+    foreach direction {nearer other} {
+        set y $start
+        for {set moved 1} {$moved} {} {
+            set moved 0
+            foreach box $boxes {
+                set bottom [expr {[$box yMin] / double($units) - $margin}]
+                set top [expr {[$box yMax] / double($units) + $margin}]
+                if {$x < [$box xMin] / double($units) || $x > [$box xMax] / double($units) || $y <= $bottom || $y >= $top} continue
+                # Once moved, it keeps going the same way, past a back-to-back neighbour too.
+                if {$first eq ""} { set first [expr {$y - $bottom < $top - $y ? "down" : "up"}] }
+                set way [expr {$direction eq "nearer" ? $first : ($first eq "down" ? "up" : "down")}]
+                set y [expr {$way eq "down" ? $bottom : $top}]
+                set moved 1
+            }
+        }
+        if {$y > [$core yMin] / double($units) && $y < [$core yMax] / double($units)} break
+    }
+    list $x $y
+}
+
+# No signal layer crosses an SRAM upright, so a clock wire that has a macro row between its ends
+# runs through the spine west of the rows. Its repeaters are set out along that way.
+proc clock_wire_path {near far} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    lassign $near x0 y0
+    lassign $far x1 y1
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    set west ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] / double($units) < $low || [$box yMax] / double($units) > $high} continue
+        set edge [expr {[$box xMin] / double($units)}]
+        if {$west eq "" || $edge < $west} { set west $edge }
+    }
+    if {$west eq ""} { return [list $near $far] }
+    set spine [expr {$west - 10.0}]
+    list $near [list $spine $y0] [list $spine $y1] $far
+}
+
+proc point_along {path distance} {
+    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+        set step [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+        if {$step > 0 && $distance <= $step} {
+            set share [expr {$distance / $step}]
+            return [list [expr {[lindex $start 0] + $share * ([lindex $end 0] - [lindex $start 0])}] \
+                         [expr {[lindex $start 1] + $share * ([lindex $end 1] - [lindex $start 1])}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    lindex $path end
+}
+
 proc mean_arrival {pins scene} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
@@ -132,13 +200,15 @@ foreach macro $macros {
     if {$moves > 0} {
         set near [get_location [get_pins -of_objects $tap -filter "direction == output"]]
         set far [get_location $gate_clock]
-        set length [expr {abs([lindex $far 0] - [lindex $near 0]) + abs([lindex $far 1] - [lindex $near 1])}]
+        set path [clock_wire_path $near $far]
+        set length 0.0
+        foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+            set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+        }
         set pieces [expr {int(ceil($length / $::env(SRAM_CLOCK_PIECE)))}]
         set load $gate_clock
         for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
-            set share [expr {double($piece) / $pieces}]
-            set spot [list [expr {[lindex $near 0] + $share * ([lindex $far 0] - [lindex $near 0])}] \
-                           [expr {[lindex $near 1] + $share * ([lindex $far 1] - [lindex $near 1])}]]
+            set spot [clear_of_macros [point_along $path [expr {$length * $piece / $pieces}]]]
             set repeater [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $load] \
                 -buffer_name sram_clock_repeater -net_name sram_clock_repeater_net -location $spot]
             lappend keep $repeater [get_nets -of_objects $load]

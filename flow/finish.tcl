@@ -27,6 +27,7 @@ close $views
 
 # PARASITICS
 # The kit's rules are nominal. The slow and fast files scale capacitance by the spread of its other rule sets.
+lef_via_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef ${final}_nominal.spef
 set nominal [open ${final}_nominal.spef]

@@ -37,24 +37,108 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# CONSTANT NETS
+# Timing sees no slew on a constant net, yet the repairs inside timing-driven placement string
+# buffers and inverters on the scan enable and on the tie nets. Those are taken off again: the
+# enable gets its own tree below, and every tie load gets a tie cell of its own.
+proc strip_repeaters {net} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+            set output [lindex [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+            set next [$output getNet]
+            if {$next ne "NULL" && ![llength [$next getBTerms]]} {
+                foreach load [strip_repeaters $next] {
+                    lassign $load inner inverted
+                    lappend loads [list $inner [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $next
+                continue
+            }
+        }
+        lappend loads [list $pin 0]
+    }
+    return $loads
+}
+
+proc flatten_constant {net {opposite ""}} {
+    set block [ord::get_db_block]
+    set loads [strip_repeaters $net]
+    set inverted {}
+    foreach load $loads {
+        lassign $load pin flip
+        if {[$pin getNet] ne "NULL"} continue
+        if {$flip} { lappend inverted $pin } else { $pin connect $net }
+    }
+    # Loads behind an odd number of inverters go on a tie of the other kind, or on one inverter.
+    if {[llength $inverted]} {
+        set other [odb::dbNet_create $block "[$net getName]_opposite"]
+        if {$opposite ne ""} {
+            lassign [split $opposite /] cell port
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "[$net getName]_opposite_tie"]
+            [$tie findITerm $port] connect $other
+        } else {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::constant_inverter] "[$net getName]_opposite_inverter"]
+            [$inverter findITerm A] connect $net
+            [$inverter findITerm Y] connect $other
+            lassign [[[lindex $inverted 0] getInst] getLocation] x y
+            $inverter setLocation $x $y
+            $inverter setPlacementStatus PLACED
+        }
+        foreach pin $inverted { $pin connect $other }
+    }
+    puts "PLACE [$net getName]: [llength $loads] loads, [llength $inverted] inverted"
+}
+
+flatten_constant [[$block findBTerm $scan_enable_port] getNet]
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# The test inputs are constant in mode func, so the port buffering above passes them by. They get
-# their buffers once the chains and the enable tree are in.
-foreach name $port_buffer_inputs {
+# The test ports are constant in mode func, so the port buffering above passes them by. They get
+# their buffers once the chains and the enable tree are in, by the pins, and repairs must not take
+# them out again.
+set test_port_buffers {}
+foreach name $port_buffer_test_ports {
     foreach port [get_ports $name] {
         set net [get_nets -of_objects $port]
         if {$net eq "" || [llength [get_pins -of_objects $net]] == 0} continue
-        insert_buffer -buffer_cell $port_buffer_cell -net [get_full_name $net] \
-            -buffer_name port_buffer -net_name port_buffer_net
+        set box [[$block findBTerm [get_full_name $port]] getBBox]
+        set spot [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        lappend test_port_buffers [insert_buffer -buffer_cell $port_buffer_cell -net [get_full_name $net] \
+            -buffer_name port_buffer -net_name port_buffer_net -location $spot]
     }
 }
+set_dont_touch $test_port_buffers
 global_placement -incremental -density $place_density
 
+# TIE CELLS
+set tie_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set port "[[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]"
+    if {[dict exists $tie_ports $port]} { lappend tie_nets $net [dict get $tie_ports $port] }
+}
+foreach {net opposite} $tie_nets {
+    flatten_constant $net $opposite
+}
+# Ties shared by a few loads still ran to 1.35 ns of slew at sign-off, so every load gets its own.
+foreach port [dict keys $tie_ports] {
+    repair_tie_fanout -separation $tie_separation $port
+}
+
 # REPAIR
+# The enable tree is constant in both modes, where timing gives it no slew, so its wires are sized with
+# the case analysis lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup
 # Rebuffering for setup can leave a small driver on a long wire, so slew and load are repaired again.
 repair_design

@@ -94,7 +94,10 @@ set row_end_width 200.0
 set row_end_margin 40.0
 set row_end_density 20
 set port_buffer_cell sg13g2_buf_2
-set port_buffer_inputs {test_mode scan_en scan_in*}
+set port_buffer_test_ports {test_mode scan_en scan_in* scan_out*}
+set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}   ;# tie output and its opposite
+set tie_separation 1.0            ;# keeps repairs from merging ties again
+set constant_inverter sg13g2_inv_2
 set max_fanout 8
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set wire_layers_signal {Metal2 Metal3 Metal4}
