@@ -206,3 +206,33 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.83
      - `closing the routed layout <routed_closure.rst>`_
+   * - run21
+     - scan enable and tie nets stripped of placement's buffer chains, enable tree over all loads, scan_out port buffers, SRAM clock repeaters kept off the macros every 400 um
+     - GDS, sign-off slack and electrical
+     - -0.006 (extracted), -0.017 (sign-off)
+     - -0.007
+     - +0.099
+     - 74 / 0
+     - 0
+     - 2.82
+     - `constant nets and sign-off limits <constant_nets.rst>`_
+   * - run22
+     - test-port buffers by their pins, SRAM clock repeaters routed through the spine
+     - GDS, sign-off slack and electrical
+     - +0.115 (extracted), +0.150 (sign-off)
+     - 0
+     - +0.084
+     - 171 / 0
+     - 0
+     - 2.82
+     - `constant nets and sign-off limits <constant_nets.rst>`_
+   * - run23
+     - one tie cell a load, the technology LEF's via resistance in extraction
+     - GDS, sign-off slack and electrical
+     - +0.026 (extracted), +0.237 (sign-off)
+     - 0
+     - +0.109
+     - 309 / 0
+     - 0
+     - 2.88
+     - `constant nets and sign-off limits <constant_nets.rst>`_

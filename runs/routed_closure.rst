@@ -25,4 +25,4 @@ Open
 
 * The SRAM clock lead is set per macro by moving its gate up the tree one level at a time. The levels are coarse (0.2 to 0.6 ns), and at most eight buffers can take back an overshoot, so leads range from 0.19 to 1.0 ns across the ten macros. A tree built with the SRAM branches as their own, shorter, balanced group would give an even lead.
 * The flow's extracted setup figure and sign-off's differ by about 70 ps on run15 (+0.060 against +0.133), sign-off being the more optimistic.
-* Run20 took run18's routed database and repaired slew with the case analysis of the test inputs lifted, since the scan enable tree is constant in both modes and timing gives it no slew. Sign-off's electrical check then found 9 pins over 1.2 ns instead of 29, but 17 scan ports newly met logic with no buffer, so the change was not kept.
+* Run20 took run18's routed database and repaired slew with the case analysis of the test inputs lifted, since the scan enable tree is constant in both modes and timing gives it no slew. Sign-off's electrical check then found 9 pins over 1.2 ns instead of 29, but 17 scan ports newly met logic with no buffer, so the change was not kept. Runs run21 to run23 took the causes into the flow, see `constant nets and sign-off limits <constant_nets.rst>`_.
