@@ -119,9 +119,9 @@ Scan
 Scan is added in two steps, because the layout tool has no scan commands.
 
 * After the floorplan, and before the grid, every flop is rebuilt as its scan twin under its own name, with SCE on scan_en. The pins map one to one (D, CLK, RESET_B, Q), and SCD is left for the chains.
-* After the first global placement, the flops of each clock are ordered along one serpentine path over strips of four rows and cut into equal chains. A flop behind a clock gate belongs to the gate's clock. Chains 0 to 14 hold the 8,741 flops of clk (582 or 583 each) and chain 15 the 89 flops of hclk. A chain that would end on a synchronizer first stage (``*sync_stage1*``) ends on its last other flop. Each scan_out port leaves its tie and is driven by its chain's last flop.
+* After the first global placement, the flops of each clock are ordered along one serpentine path over strips of four rows and cut into equal chains. A flop behind a clock gate belongs to the gate's clock. Chains 0 to 14 hold the 8,741 flops of clk (582 or 583 each) and chain 15 the 89 flops of hclk. A chain that would end on a synchronizer first stage (``*sync_stage1*``) ends on its last other flop. Each scan_out port leaves its tie and is driven by its chain's last flop through an AND with scan_en and a port buffer by the pin.
 
-scan_en gets a buffer tree of fanout 8. The timing-driven placer already builds one on this netlist, and the stitch builds it by location where the net is still unbuffered.
+scan_en gets a buffer tree of fanout 8, built by location over all its 8,852 loads. The timing-driven placer strings buffers and inverters of its own on scan_en and on the tie nets, which timing holds constant in both modes, so no repair would size them. The flow strips them off before the stitch. The tree is then sized by repair_design with the case analysis of scan_en lifted, after placement and again on the routed database. Every tie load gets a tie cell of its own (10,443 of them, 76,000 um2), and the test ports get their buffers by their pins once the chains are in.
 
 Placement
 ---------
