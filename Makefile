@@ -26,7 +26,7 @@ early: place
 
 # Project checks: shift through every chain of the routed netlist, no unknown control output after reset.
 scan-shift: $(PNR_DIR)/final.odb
-	scripts/scan_shift.sh $(PNR_DIR)/final.v build/dft/scan_shift
+	tools/scan_shift.sh $(PNR_DIR)/final.v build/dft/scan_shift
 
 xcheck:
 	tools/xcheck.sh . build/xcheck
