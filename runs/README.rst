@@ -236,3 +236,13 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.88
      - `constant nets and sign-off limits <constant_nets.rst>`_
+   * - clean rebuild
+     - make signoff on a clean checkout of e60377b (flow of run23)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.026 (extracted), +0.237 (sign-off)
+     - 0
+     - +0.109, +0.133 (sign-off)
+     - 309 / 0
+     - 0
+     - 2.88
+     - `whole sign-off on a clean rebuild <signoff_clean_rebuild.rst>`_

@@ -11,7 +11,7 @@ fdl,exceptions,17
 fdl,hold_slack_ns,0.133
 fdl,max_delays_ns,27.8125
 fdl,period_ns,7.8125
-fdl,power_mw,91.1627
+fdl,power_mw,91.7321
 fdl,setup_slack_ns,0.236532
 fdl,synth_cells,81293
 fdl,timed_endpoints,37300

@@ -4,28 +4,31 @@
 
 ![Routed layout of fdl](doc/layout.png)
 
-The picture is the routed layout of run run18, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement.
+The picture is the routed layout of the clean rebuild at commit e60377b, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement.
 
 ## Status
 
-**Not signed off.** The last whole run of `signoff run signoff/fdl.toml` (layout run18, flow of commit d57aa1f, which CI reproduced to the same extracted slack, RTL of commit 6ef1bf0) ended SIGNOFF FAIL with 28 checks passed and electrical failed: 29 data pins over 1.2 ns of slew on the scan enable tree and 17 scan ports without a port buffer. Those items, the flow's own misses and the equivalence tool's missing answer are listed in `signoff/pending` with their figures, so a run on the same layout would end SIGNOFF OPEN, which was not run. RTL freeze is declared (see below). The hold and transition ECO revision is not started. `runs/` has the table of runs and their records.
+**Signed off.** `make signoff` on a clean checkout of commit e60377b rebuilt the block from synthesis to GDS, passed the project's own checks and ended SIGNOFF PASS, with all 29 sign-off checks passed in modes func and shift at the slow, typical and fast corners. That run wrote its figures to `runs/signoff.csv` (`--record`), so its record check compared nothing. Against the figures recorded from the same layout before it, only power moved, by 0.6%. The RTL is frozen (see below). The hold and transition ECO revision is not started. `runs/` has the table of runs and their records, and `runs/signoff_clean_rebuild.rst` the report lines of the last whole sign-off.
+
+Figures are from `make signoff` on a clean checkout of commit e60377b unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Step time (`bench_max_step_cycles`) | 600 cycles | 520 | bench, RTL and gate netlists |
 | Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | bench, RTL and gate netlists |
-| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.046 ns (func, slow) | sign-off slack, run18 |
-| Hold WNS, every mode and corner, 40 ps | >= 0 | +0.089 ns | sign-off slack, run18 |
-| Data-net transition | 1.2 ns | **2.154 ns, 29 pins over (open)** | sign-off electrical, run18 |
-| Clock-net transition (own check, every tree pin, slow) | 0.5 ns | **0.585 ns at one SRAM clock repeater (open)** | `make check-clock-slew`, run18 |
-| Hold buffers | < 2% of cell area | 0.84% | `make check-hold-buffers`, run18 |
-| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.093% | sign-off ir, run18 |
-| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 63.8% routed | floorplan log and sign-off placement, run18 |
-| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | sign-off routing, antenna, lvs, drc, run18 |
-| Power on the steady workload | none | 91.2 mW | sign-off power, run18 |
-| Equivalence of the netlists (own run of the equivalence tool) | proof | **no answer (open)**; sign-off equiv and rtl pass | `make equiv`, run18 |
+| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.237 ns (func, slow) | sign-off slack |
+| Hold WNS, every mode and corner, 40 ps | >= 0 | +0.133 ns | sign-off slack |
+| Data-net transition | 1.2 ns | no pin over | sign-off electrical |
+| Clock-net transition (own check, every tree pin) | 0.5 ns | 0.399 ns slow, 0.164 ns fast | `make check-clock-slew` |
+| Hold buffers | < 2% of cell area | 0.76% | `make check-hold-buffers` |
+| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.101% | sign-off ir |
+| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.8% routed | floorplan log and sign-off placement |
+| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | sign-off routing, antenna, lvs, drc |
+| Scan chains (own shift simulation of the routed netlist) | 16 chains, every flop | 16 chains, 8,830 flops | `make scan-shift` |
+| Power on the steady workload | none | 91.7 mW | sign-off power |
+| Equivalence of the synthesized and routed netlists to the RTL | proof | proved | `make equiv` in CI, commit cf98c5a |
 | Coverage (lines, branches) | 90% | pass | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | pass, 2 survivors | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | sign-off mutants |
 
 Sign-off's own timing is flat timing here, because the block is one level.
 
@@ -50,10 +53,10 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 |---|---|
 | `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, and equivalence of the routed netlist |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the flow stage by stage; each stage saves a database in `build/pnr` |
-| `make signoff` | rebuilds everything and runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds everything, runs the project's own checks and the whole sign-off, and records the sign-off figures in `runs/signoff.csv` |
 | `make bench` | the testbench through the sign-off command |
 
-`build/` may be a link to a cache folder, and every result rebuilds from the committed files.
+`build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
 
 ## Documents
 
