@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-``fdl`` is one flat block with ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs (784.48 x 191.34 um each). The SRAMs stand in five rows of two, flush with the east edge of the core, and the standard cells fill the bands between the rows and a spine along the west edge that runs the full height. Every figure below was printed by the flow on the synthesized netlist (``build/synth/fdl.v``, 81,141 cells) and is printed again on every run.
+``fdl`` is one flat block with ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs (784.48 x 191.34 um each). The SRAMs stand in five rows of two, flush with the east edge of the core, and the standard cells fill the bands between the rows and a spine along the west edge that runs the full height. Every figure below was printed by the flow's floorplan stage on the frozen netlist (``build/synth/fdl.v``, 81,293 cells) and is printed again on every run.
 
 Outline
 -------
 
-The outline is a 5:4 rectangle at 66% utilization, where utilization counts standard cells and SRAMs over the core area. We size it from the netlist's cell area and a growth factor for what the layout adds to the netlist.
+The outline is a 5:4 rectangle at 66% utilization, where utilization counts standard cells and SRAMs over the core area. It was sized at RTL freeze from the frozen netlist's cell area and a growth factor for what the layout adds to the netlist, and has been fixed since.
 
 * Scan swap is counted exactly. Each of the 8,830 flops becomes its scan twin (sg13g2_dfrbpq_1 at 48.99 um2 becomes sg13g2_sdfrbpq_1 at 63.50 um2), which adds 128,169 um2.
 * The clock tree and timing repair are taken as 18% on top, the middle of the 15 to 20% seen on blocks of this size in this kit.
@@ -14,14 +14,16 @@ The outline is a 5:4 rectangle at 66% utilization, where utilization counts stan
 ==========================================  =============
 Item                                        Area (um2)
 ==========================================  =============
-Standard cells in the netlist               1,122,573
+Standard cells in the netlist               1,121,736
 Scan swap                                   + 128,169
-Placed cells, with tree and repair x 1.18   1,475,876
+Placed cells, with tree and repair x 1.18   1,474,889
 SRAMs (10)                                  1,501,024
-Core at 66%                                 4,510,454
+Core at 66%                                 4,508,997
 ==========================================  =============
 
-The growth factor over the netlist is therefore 1.315. The core width is rounded to the 0.48 um site and the height to the 3.78 um row, which gives a core of 2374.56 x 1901.34 um (503 rows) at an aspect of 1.2489 and 65.94%. The die adds two rows at the bottom and top and sixteen sites at each side (7.56 and 7.68 um), so the core origin, the rows and the tracks all stay on the pin grid. The die is 2389.92 x 1916.46 um.
+The growth factor over the netlist is therefore 1.315. At 5:4 the core is the square root of 1.25 times the area wide. The width is rounded to the 0.48 um site and the height to the 3.78 um row, which gives a core of 2374.08 x 1897.56 um (4946 sites by 502 rows) at an aspect of 1.2511 and 66.06%. The die adds two rows at the bottom and top and sixteen sites at each side (7.56 and 7.68 um), so the core origin, the rows and the tracks all stay on the pin grid. The die is 2389.44 x 1912.68 um (4,570,234 um2).
+
+These figures are now settings of the flow (``core_size`` in ``flow/settings.tcl``), so that a later netlist moves neither the pins nor the grid. The floorplan stage still prints the utilization that the netlist would need of the frozen core, and stops when it is over 66% by more than half a point, the rounding to whole sites and rows. The floorplan check then reports the utilization it finds.
 
 Macro rows
 ----------
@@ -38,32 +40,32 @@ R4     coef bank 1 lo, hi    MX           308.52             band B
 R5     history 4, 5          R0           113.40             band C
 =====  ====================  ===========  =================  ======================
 
-The west SRAMs of each row start at x = 808.48 um and the east ones at 1597.76 um, so that the east edges meet the core edge at 2382.24 um. Every SRAM sits on the 5 nm manufacturing grid.
+The west SRAMs of each row start at x = 808.00 um and the east ones at 1597.28 um, so that the east edges meet the core edge at 2381.76 um. Every SRAM sits on the 5 nm manufacturing grid.
 
 * A row of two SRAMs takes ceil(191.34 / 3.78) = 51 placement rows. The R0 row R1 sits on the row grid with its lower (pin) edge, so a strip of 1.44 um is left above it at the top of the core.
 * A back-to-back pair takes ceil((2 x 191.34 + 3.78) / 3.78) = 103 placement rows. The lower SRAM of the pair sits on the row grid and the upper one exactly 3.78 um above it. This gap is one blocked site row, because Metal2 of the SRAM reaches 0.025 um from its pin-free edge.
 * The two SRAMs of a row stand 4.80 um apart.
 
-Together the five rows take 51 + 2 x 103 = 257 placement rows and leave 246 for the bands.
+Together the five rows take 51 + 2 x 103 = 257 placement rows and leave 245 for the bands.
 
 Bands
 -----
 
 Each band must hold its logic and carry the wires of the SRAM pins that face it. We derive both needs from the netlist.
 
-The logic of a band is found by its registers (group 0 in band A, group 1 in band B, the read capture registers of history 4 and 5 in band C) and the fan-in cone of each register back to the next register. The cone's cell area is scaled by the same growth factor as the core. The wires of a band are the signal nets on the pins that face it, ties left out, and each must run west to the spine on Metal3 or Metal5. We count a 0.42 um track on each and let the router have half of them.
+The logic of a band is found by its registers (group 0 in band A, group 1 in band B, the read capture registers of history 4 and 5 in band C) and the fan-in cone of each register back to the next register. The cone's cell area is scaled by the same growth factor as the core. The wires of a band are the signal nets on the pins that face it, ties left out, and each must run west to the spine on Metal3 or Metal5. We count a 0.42 um track on each and let the router have 40% of them.
 
 =====  ================  ====================  ================  ========  ===========
 Band   Placed area       Facing nets           Height for wires  Rows      Height (um)
 =====  ================  ====================  ================  ========  ===========
-A      538,157 um2       413 (R1, R2)          173.5 um          109       412.02
-B      536,791 um2       413 (R3, R4)          173.5 um          109       412.02
-C      8,924 um2         248 (R5)              104.2 um          28        105.84
+A      538,334 um2       413 (R1, R2)          216.8 um          105       396.90
+B      533,828 um2       413 (R3, R4)          216.8 um          105       396.90
+C      8,834 um2         248 (R5)              130.2 um          35        132.30
 =====  ================  ====================  ================  ========  ===========
 
-Band C is set by its wires. In a first cut that sized it by area alone (8 rows, 30 um), a trial global route found 229 of its gcells over the horizontal capacity. Bands A and B share the remaining 218 rows in proportion to their area.
+Band C is set by its wires. In a first cut that sized it by area alone (8 rows, 30 um), a trial global route found 229 of its gcells over the horizontal capacity. Bands A and B share the remaining 210 rows in proportion to their area.
 
-Note that bands A and B would have to run at 83% to hold all their lanes, while the spine (800.80 um wide) is planned at 26%. The lanes of this netlist are larger than first estimated, and the macro rows fix the width of the bands. The placer therefore puts about half of each group's registers in its band and the rest in the spine at the same height (see Placement below).
+Note that bands A and B would have to run at 86% to hold all their lanes, while the spine (800.32 um wide) is planned at 26%. The lanes of this netlist are larger than first estimated, and the macro rows fix the width of the bands. The placer therefore puts about half of each group's registers in its band and the rest in the spine at the same height (see Placement below).
 
 Blockages and channels
 ----------------------

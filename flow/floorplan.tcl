@@ -41,10 +41,9 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 set placed_area [expr {($cell_area + $scan_area) * $tree_repair_growth}]
-set core_area [expr {($placed_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
+lassign $core_size core_width core_height
+set core_rows [expr {round($core_height / $row_height)}]
+set utilization [expr {($placed_area + $macro_area) / ($core_width * $core_height)}]
 
 puts "FLOORPLAN standard cells      [format %9d $cell_count] cells [format %12.0f $cell_area] um2"
 puts "FLOORPLAN scan swap           [format %9d $flop_count] flops [format %12.0f $scan_area] um2"
@@ -52,10 +51,15 @@ puts "FLOORPLAN tree and repair     [format %15.2f $tree_repair_growth] x"
 puts "FLOORPLAN growth factor       [format %15.3f [expr {$placed_area / $cell_area}]] x"
 puts "FLOORPLAN cells placed                        [format %12.0f $placed_area] um2"
 puts "FLOORPLAN SRAMs               [format %9d $macro_count]       [format %12.0f $macro_area] um2"
-puts "FLOORPLAN core at [format %.0f [expr {100 * $core_utilization}]]%                         [format %12.0f $core_area] um2"
 puts "FLOORPLAN core [format %.2f $core_width] x [format %.2f $core_height] um ($core_rows rows),\
       aspect [format %.4f [expr {$core_width / $core_height}]],\
-      utilization [format %.2f [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]%"
+      utilization [format %.2f [expr {100 * $utilization}]]%"
+
+# The outline is frozen: a netlist that has outgrown it stops here rather than crowd the placement.
+if {$utilization > $core_utilization + $outline_fit_tolerance} {
+    error "FLOORPLAN the netlist needs [format %.2f [expr {100 * $utilization}]]% of the frozen core,\
+        over the [format %.0f [expr {100 * $core_utilization}]]% target: resize the outline or the netlist"
+}
 
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set core_lx $margin_left

@@ -1,5 +1,9 @@
 # OUTLINE
+# The core was sized at RTL freeze from the frozen netlist at the utilization and aspect below, and is
+# kept, so that a later netlist moves neither the pins nor the grid.
+set core_size {2374.08 1897.56}    ;# width height, 4946 sites by 502 rows
 set core_utilization 0.66          ;# standard cells and SRAMs over core area
+set outline_fit_tolerance 0.005    ;# rounding of the frozen core to whole sites and rows
 set utilization_tolerance 0.05     ;# placed, the clock tree and hold repair still to come
 set core_aspect 1.25               ;# width over height
 set aspect_tolerance 0.005

@@ -57,6 +57,9 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 result [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] utilization \
     "[format %.2f [expr {100 * $utilization}]]% of the core, target [expr {100 * $core_utilization}] +/- [expr {100 * $utilization_tolerance}]"
+lassign $core_size frozen_width frozen_height
+result [expr {[um [$core dx]] == [format %.3f $frozen_width] && [um [$core dy]] == [format %.3f $frozen_height]}] outline \
+    "core [um [$core dx]] x [um [$core dy]] um, frozen at $frozen_width x $frozen_height"
 foreach {name box} [list core $core die $die] {
     set aspect [expr {double([$box dx]) / [$box dy]}]
     result [expr {abs($aspect / $core_aspect - 1) <= $aspect_tolerance}] "aspect $name" \

@@ -72,3 +72,9 @@ max = 600
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: die 2389.44 x 1912.68 um, 5:4 at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4569000
+max = 4571500
