@@ -73,8 +73,20 @@ $(PNR_DIR)/5_route.odb: flow/detail_route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $
 $(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/5_repair.log flow/repair_routed.tcl
 
-$(PNR_DIR)/final.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_repair.odb
+# Parasitics come from the open tools' extraction, which sign-off runs too, and the slack of each
+# corner and mode is reported in a session of its own.
+$(PNR_DIR)/final.odb: flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/via_resistance.tcl flow/scenes.tcl \
+        $(FLOW_SETTINGS) $(PNR_DIR)/5_repair.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/6_finish.log flow/finish.tcl
+	$(PIN_CPUS) $(PNR_CPUS) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/extract.tcl > $(PNR_DIR)/6_extract.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/6_extract.log; rm -f $@; exit 1; }
+	for corner in slow fast; do for mode in func shift; do \
+	    REPORT_CORNER=$$corner REPORT_MODE=$$mode $(BACKEND_RUN) -log $(PNR_DIR)/6_report_$${mode}_$$corner.log \
+	        flow/final_report.tcl || { rm -f $@; exit 1; }; \
+	done; done
+	{ echo "scene        setup_wns  setup_tns   hold_wns   hold_tns   (extracted, one corner and mode a session)"; \
+	  cat $(foreach scene,func_slow func_fast shift_slow shift_fast,$(PNR_DIR)/final_$(scene).rpt) \
+	      $(PNR_DIR)/final_*_checks.rpt $(PNR_DIR)/final_unrouted.rpt; } > $(PNR_DIR)/final.rpt
 
 $(PNR_DIR)/final.gds: flow/merge_gds.py $(PNR_DIR)/final.odb
 	$(PYTHON_EXE) flow/merge_gds.py --def $(PNR_DIR)/final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \

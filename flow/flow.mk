@@ -18,10 +18,13 @@ export REPORTS_DIR = $(PNR_DIR)/reports
 export TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF = $(SG13G2)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(SG13G2)/sg13g2_sram/lef/$(SRAM).lef
-export SLOW_LIB_FILES = $(SG13G2)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(SG13G2)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(SG13G2)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(SG13G2)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+# Layout is timed with the cell views that sign-off reads, the flow platform's. The kit's own cell
+# Liberty is a later revision whose delays differ, and read 0.2 ns less setup slack than sign-off on
+# the same layout. The SRAM's views are the kit's, whose output load limit the platform's copy gives
+# in the wrong unit.
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SG13G2)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SG13G2)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 PNR_RUN = $(PNR) -no_init -exit -threads $(NUM_CORES)
 FLOW_SETTINGS = flow/settings.tcl flow/libraries.tcl
