@@ -15,10 +15,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST PORTS
-# Shift mode bypasses the reset synchronizers.
+# test_mode is set before a test and held through it, so it stays a constant here. Shift mode bypasses
+# the reset synchronizers with it.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode holds every register on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree is timed to every scan-enable pin and clock-gate test enable,
+# and the functional paths that it selects between shifts get their 40 ns too.
 
 # DESIGN RULES
 set_max_transition 1.2 [current_design]
@@ -54,6 +55,14 @@ set_input_delay {*}$fabric -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
+
+# scan_en, against each domain
+# scan_en reaches the registers and clock gates of both clocks, and the scan_out[15] gate. Its budget is
+# given against hclk too, and each domain's pins are timed against their own clock only.
+set_input_delay {*}$fabric -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # CLOCK CROSSINGS
 # hresetn is launched 10 ns after hclk, and the core reads it through a synchronizer of its own. The

@@ -25,6 +25,7 @@ export SRAM_CLOCK_LEAD ?= 0.4
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
 export SRAM_CLOCK_PIECE ?= 400
 export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_buf_2 sg13g2_buf_1
+export SCAN_ENABLE_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 
 # timing repair
 # HOLD_UNCERTAINTY must equal the SDC's hold uncertainty, which the SRAM margin replaces at their pins.

@@ -251,6 +251,28 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 
+# SCAN ENABLE HOLD
+# scan_en fans out through its own tree to every scan flop and clock gate. A hold miss on it in shift is
+# mended once, by delay cells at the root behind the port buffer, and not by the later repair at each
+# of its thousands of leaves.
+proc scan_enable_hold {} {
+    with_output_to_variable text {report_checks -path_delay min -from [get_ports $::scan_enable_port] \
+        -scene shift_fast -digits 4}
+    if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} { error "no hold path from $::scan_enable_port in shift_fast" }
+    return $slack
+}
+set enable_root [get_nets -of_objects [get_pins -of_objects \
+    [get_cells -of_objects [get_nets -of_objects [get_ports $scan_enable_port]]] -filter "direction == output"]]
+set enable_delays 0
+while {[set enable_slack [scan_enable_hold]] < $::env(HOLD_SLACK_MARGIN) && $enable_delays < 4} {
+    set delay [insert_buffer -buffer_cell $::env(SCAN_ENABLE_DELAY_CELL) -net [get_full_name $enable_root] \
+        -buffer_name scan_enable_delay -net_name scan_enable_delay_net]
+    set_dont_touch $delay
+    incr enable_delays
+    estimate_parasitics -placement
+}
+puts "SCAN ENABLE hold slack [format %.3f $enable_slack] ns in shift_fast, $enable_delays delay cells at the root"
+
 # TIMING REPAIR
 set extra_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
 sram_hold_margin $extra_margin

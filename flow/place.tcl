@@ -133,8 +133,8 @@ foreach port [dict keys $tie_ports] {
 }
 
 # REPAIR
-# The enable tree is constant in both modes, where timing gives it no slew, so its wires are sized with
-# the case analysis lifted.
+# Placement times mode func alone, where the enable tree is constant and gets no slew, so its wires are
+# sized with the case analysis lifted.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design

@@ -33,17 +33,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 sram_hold_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
-# The scan enable tree is constant in both modes, where timing gives it no slew, so its wires are
-# sized with the case analysis lifted.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports $scan_enable_port]
-}
 repair_design
-foreach {mode level} {func 0 shift 1} {
-    set_mode $mode
-    set_case_analysis $level [get_ports $scan_enable_port]
-}
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 sram_hold_margin 0
