@@ -16,15 +16,20 @@ GDS_FILES ?= $(SG13G2)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SG13G2)/sg13g2_sr
 GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # clock tree
-# A slew of 0.2 ns at the slow corner keeps clock pins under 150 ps at the typical one.
+# A slew of 0.2 ns at the slow corner keeps clock pins under 150 ps at the typical one. The tree is
+# built of the two strongest buffers alone, so no weak cell sits in the trunk, and the builder places
+# its repeaters by the wire's own delay (no fixed distance).
 export CTS_MAX_SLEW ?= 0.2
 export CTS_MAX_SKEW ?= 0.15
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
-export CTS_BUF_DISTANCE ?= 400
+export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_DISTANCE ?= 0
 export SRAM_CLOCK_LEAD ?= 0.4
-export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_8
-export SRAM_CLOCK_PIECE ?= 400
-export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_buf_2 sg13g2_buf_1
+export SRAM_CLOCK_ROOT_CELL ?= sg13g2_buf_16
+export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_16
+export SRAM_CLOCK_PIECE ?= 800
+export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
+export SRAM_CLOCK_DELAY_LIMIT ?= 12
 export SCAN_ENABLE_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 
 # timing repair

@@ -117,32 +117,70 @@ proc mean_arrival {pins scene} {
 
 # CLOCK TREES
 estimate_parasitics -placement
-# The upper levels span the core, so their wires are cut into buffered pieces to keep the slew at
-# the next level's input under the clock limit after extraction.
+# A distance between buffers, if set, cuts the upper levels' wires into shorter pieces.
 set tree_options {}
 if {$::env(CTS_BUF_DISTANCE) > 0} { lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE) }
 clock_tree_synthesis -sink_clustering_size $max_fanout -max_slew $::env(CTS_MAX_SLEW) \
-    -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters {*}$tree_options
+    -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -no_inverters {*}$tree_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-# The tree builder balances each SRAM gate with the registers and ignores pin latencies. The gate is
-# hung on a net higher up its branch, one level at a time, until it is early enough. It hangs there
-# through a tap buffer by the net's driver (by the root buffer on the port's net), so that its long
-# wire loads the tap alone. Delay cells in front of the gate then take up what is too early.
+# The tree builder balances each SRAM gate with the registers and ignores pin latencies, so the SRAM
+# gates are taken off the tree and fed from the clock pin by branches of their own. Two root buffers
+# stand by the pin, one for the west and one for the east SRAMs. Each gate hangs on its root through a
+# tap by the root, so that its long wire loads the tap alone, and the wire is repeated on its way up the
+# spine. Delay cells in front of the gate then take up what is too early.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [get_cells [$inst getName]] }
 }
-set lead_table {}
-set keep {}
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set root_spot [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] \
+    [expr {[$core yMin] / double($units) + 10.0}]]
+set sides {}
+set gates {}
+set leaves {}
 foreach macro $macros {
     set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
     set gate [get_property [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] instance]
     if {![get_property $gate is_clock_gate]} { error "[get_full_name $macro] is not clocked through a clock gate" }
     set gate_clock [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
+    set leaf [get_nets -of_objects $gate_clock]
+    set iterm [[$block findInst [get_full_name $gate]] findITerm [get_property $gate_clock name]]
+    $iterm disconnect
+    $iterm connect $port_net
+    lappend gates $macro $gate_clock
+    lappend leaves [get_full_name $leaf]
+    set x [lindex [get_location $gate_clock] 0]
+    dict lappend sides [expr {$x < ([$core xMin] + [$core xMax]) / 2.0 / $units ? "west" : "east"}] $gate_clock
+}
 
+# leaf buffers left without loads
+foreach name [lsort -unique $leaves] {
+    while {[set net [get_nets -quiet $name]] ne "" && ![llength [get_pins -of_objects $net -filter "direction == input"]]} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {$driver eq "" || ![get_property [get_property $driver instance] is_buffer]} break
+        set buffer [get_property $driver instance]
+        set name [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
+        delete_instance $buffer
+        delete_net $net
+    }
+}
+
+set keep {}
+dict for {side pins} $sides {
+    set root [insert_buffer -buffer_cell $::env(SRAM_CLOCK_ROOT_CELL) -load_pins $pins \
+        -buffer_name sram_clock_root -net_name sram_clock_root_net -location $root_spot]
+    lappend keep $root [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+}
+
+set lead_table {}
+foreach {macro gate_clock} $gates {
+    set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
     set around {}
     foreach pin [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only] {
         lappend around {*}[get_pins -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
@@ -153,75 +191,32 @@ foreach macro $macros {
         }
     }
 
-    set net [get_nets -of_objects $gate_clock]
-    set leaf $net
-    set hung $gate_clock
-    set moves 0
-    while {[lead_miss $clock_pin $around] > 0.05} {
-        set next ""
-        while {$next eq ""} {
-            set driver [get_pins -of_objects $net -filter "direction == output"]
-            if {$driver eq "" || ![get_property [get_property $driver instance] is_buffer]} break
-            set net [get_nets -of_objects [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]]
-            if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $max_fanout} { set next $net }
-        }
-        if {$next eq ""} break
-        set iterm [[$block findInst [get_full_name [get_property $hung instance]]] findITerm [get_property $hung name]]
-        $iterm disconnect
-        $iterm connect [$block findNet [get_full_name $next]]
-        set source [get_pins -of_objects $next -filter "direction == output"]
-        if {$source eq ""} { set source [lindex [get_pins -of_objects $next -filter "direction == input"] 0] }
-        set spot [get_location $source]
-        if {$hung eq $gate_clock} {
-            set tap [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $gate_clock] \
-                -buffer_name sram_clock_tap -net_name sram_clock_tap_net -location $spot]
-            lappend keep $tap [get_nets -of_objects $gate_clock]
-            set hung [get_pins -of_objects $tap -filter "direction == input"]
-        } else {
-            [$block findInst [get_full_name $tap]] setLocation {*}[lmap value $spot { expr {round($value * $units)} }]
-        }
-        incr moves
-        estimate_parasitics -placement
+    # tap by the root, and repeaters along the way to the gate
+    set tap [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $gate_clock] \
+        -buffer_name sram_clock_tap -net_name sram_clock_tap_net -location $root_spot]
+    lappend keep $tap [get_nets -of_objects $gate_clock]
+    set far [get_location $gate_clock]
+    set path [clock_wire_path $root_spot $far]
+    set length 0.0
+    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
     }
-
-    # leaf buffers left without loads
-    while {$moves > 0 && [llength [get_pins -of_objects $leaf -filter "direction == input"]] == 0} {
-        set driver [get_pins -of_objects $leaf -filter "direction == output"]
-        if {$driver eq "" || ![get_property [get_property $driver instance] is_buffer]} break
-        set buffer [get_property $driver instance]
-        set upper [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
-        delete_instance $buffer
-        delete_net $leaf
-        set leaf $upper
+    set pieces [expr {int(ceil($length / $::env(SRAM_CLOCK_PIECE)))}]
+    set load $gate_clock
+    for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
+        set spot [clear_of_macros [point_along $path [expr {$length * $piece / $pieces}]]]
+        set repeater [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $load] \
+            -buffer_name sram_clock_repeater -net_name sram_clock_repeater_net -location $spot]
+        lappend keep $repeater [get_nets -of_objects $load]
+        set load [get_pins -of_objects $repeater -filter "direction == input"]
     }
-
-    # The tap stands by the driver of a higher net, so its wire to the gate can run for a millimetre.
-    # Repeaters split it into pieces short enough for the clock slew limit after extraction.
-    if {$moves > 0} {
-        set near [get_location [get_pins -of_objects $tap -filter "direction == output"]]
-        set far [get_location $gate_clock]
-        set path [clock_wire_path $near $far]
-        set length 0.0
-        foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
-            set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-        }
-        set pieces [expr {int(ceil($length / $::env(SRAM_CLOCK_PIECE)))}]
-        set load $gate_clock
-        for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
-            set spot [clear_of_macros [point_along $path [expr {$length * $piece / $pieces}]]]
-            set repeater [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $load] \
-                -buffer_name sram_clock_repeater -net_name sram_clock_repeater_net -location $spot]
-            lappend keep $repeater [get_nets -of_objects $load]
-            set load [get_pins -of_objects $repeater -filter "direction == input"]
-        }
-        estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
 
     # Delay cells go in front of the gate one at a time, each the one of the list that brings the gate
     # nearest the target; arriving late counts double, since the SRAM's inputs have time to spare.
     set location [get_location $gate_clock]
     set delays 0
-    while {$delays < 8 && [set miss [lead_miss $clock_pin $around]] > 0.05} {
+    while {$delays < $::env(SRAM_CLOCK_DELAY_LIMIT) && [set miss [lead_miss $clock_pin $around]] > 0.05} {
         set best ""
         foreach cell $::env(SRAM_CLOCK_DELAY_CELLS) {
             set buffer [insert_delay $cell $gate_clock $location]
@@ -234,8 +229,8 @@ foreach macro $macros {
         lappend keep $buffer [get_nets -of_objects $gate_clock]
         incr delays
     }
-    puts "SRAM clock of [get_full_name $macro]: gate moved up $moves nets, $delays delay cells"
-    lappend lead_table [list $macro $moves $delays $around]
+    puts "SRAM clock of [get_full_name $macro]: [expr {$pieces - 1}] repeaters, $delays delay cells"
+    lappend lead_table [list $macro [expr {$pieces - 1}] $delays $around]
 }
 
 # Repairs leave the moved gates and their buffers as they are.
@@ -302,11 +297,11 @@ close $list_file
 # REPORTS
 set report [open $::env(RESULTS_DIR)/4_cts.rpt w]
 slack_table $report "placement estimate"
-puts $report "\nsram                                          moved  delays  lead_slow  lead_fast  registers  hold_slack"
+puts $report "\nsram                                        repeat  delays  lead_slow  lead_fast  registers  hold_slack"
 foreach entry $lead_table {
-    lassign $entry macro moves delays around
+    lassign $entry macro repeaters delays around
     set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
-    set row [list [get_full_name $macro] $moves $delays \
+    set row [list [get_full_name $macro] $repeaters $delays \
         [expr {[mean_arrival $around func_slow] - [clock_arrival $clock_pin func_slow]}] \
         [expr {[mean_arrival $around func_fast] - [clock_arrival $clock_pin func_fast]}] [llength $around]]
     set worst ""
