@@ -30,7 +30,6 @@ module fdl_tb;
 
   // LIMITS
   localparam int LATENCY_LIMIT = 24;
-  localparam int STEP_LIMIT = 600;
   localparam int FREE_LIMIT = 8;             // holding registers free after a beat 3
   localparam int CLEAR_CYCLES = 512;
   localparam int BUS_WAIT_LIMIT = 80;
@@ -42,6 +41,9 @@ module fdl_tb;
   string test_name = "workload";
   int seed = 1;
   int error_limit = 1;
+  int step_limit = 600;                       // +step_limit=N for another GROUPS
+  string case_root = "tests/cases";
+  int case_groups = 2;                        // GROUPS that the case files are laid out for
   int trace_from = NEVER;                     // clk cycles printed by +trace_from and +trace_to
   int trace_to = 0;
   real clk_period = 7.8125;
@@ -438,7 +440,7 @@ module fdl_tb;
             int cycles = upcoming - last_step_edge;
             step_time_count++;
             if (cycles > worst_step) worst_step = cycles;
-            if (cycles > STEP_LIMIT) bench_failure($sformatf("sol_in_ready rose for beat 3 at cycle %0d, over %0d", cycles, STEP_LIMIT));
+            if (cycles > step_limit) bench_failure($sformatf("sol_in_ready rose for beat 3 at cycle %0d, over %0d", cycles, step_limit));
           end
           step_timer_armed = 1'b0;
         end
@@ -460,7 +462,7 @@ module fdl_tb;
     end else if (run_state == ACTIVE && !stop_requested && rst_n === 1'b1 && core_high_edges > 3) begin
       if (beat_count < 3 && upcoming >= run_ready_edge && upcoming - frame_end_edge > FREE_LIMIT)
         bench_failure($sformatf("sol_in_ready low for beat %0d with the holding registers free", beat_count));
-      if (beat_count == 3 && steps_in_flight.size() == 0 && good_steps > 0 && upcoming - last_step_edge > STEP_LIMIT
+      if (beat_count == 3 && steps_in_flight.size() == 0 && good_steps > 0 && upcoming - last_step_edge > step_limit
           && upcoming - last_egress_edge > 4)
         bench_failure($sformatf("sol_in_ready low for beat 3 at cycle %0d after the last step, with its egress taken",
                        upcoming - last_step_edge));
@@ -981,7 +983,7 @@ module fdl_tb;
   function automatic bit bulk_finished();
     if (run_state != ACTIVE || stop_requested) return 1'b0;
     if (steps_in_flight.size() > 0) return 1'b0;
-    if (good_steps > 0) return clk_edges - last_step_edge > STEP_LIMIT + 20;
+    if (good_steps > 0) return clk_edges - last_step_edge > step_limit + 20;
     return clk_edges - start_edge > 2 * (CLEAR_CYCLES + bulk_words) + 200;
   endfunction
 
@@ -1133,6 +1135,7 @@ module fdl_tb;
   // TEST: WORKLOAD
   task automatic test_workload();
     int count = 520;
+    int cadence = 640;
     bring_up();
     make_taps(REALISTIC);
     foreach (model.delay[j]) model.delay[j] = random_range(2, 320);
@@ -1141,7 +1144,7 @@ module fdl_tb;
     load_coefficients();
     load_delays();
     run_start();
-    send_steps(count, REALISTIC, 640);
+    send_steps(count, REALISTIC, cadence);
     traffic_on = 1'b1;
     fork
       background_reads();
@@ -1149,10 +1152,10 @@ module fdl_tb;
     delay_reads_while_running();
     while (good_steps == 0 && clk_edges - start_edge < 4000) wait_clk(1);
     activity_from_ns = $realtime;
-    wait_steps_done(count * 700 + 4000);
+    wait_steps_done(count * ((step_limit > cadence ? step_limit : cadence) + 60) + 4000);
     traffic_on = 1'b0;
     activity_to_ns = $realtime;
-    wait_clk(STEP_LIMIT + 40);
+    wait_clk(step_limit + 40);
     check_status(1'b1);
     check_steps_register();
     if (model.saturated || model.overflowed) $display("INFO the workload saturated or overflowed");
@@ -1177,7 +1180,7 @@ module fdl_tb;
   endfunction
 
   task automatic run_case(string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {case_root, "/", name, "/"};
     string files [6] = '{"tau.hex", "coef.hex", "steps.hex", "expect.hex", "count.hex", "flags.hex"};
     logic [143:0] beats [4];
     int count;
@@ -1200,7 +1203,8 @@ module fdl_tb;
     $readmemh({folder, "steps.hex"}, case_steps, 0, 4 * count - 1);
     $readmemh({folder, "expect.hex"}, case_beats, 0, 2 * count - 1);
     $display("INFO case %s: %0d steps", name, count);
-    if (groups != 2) bench_failure($sformatf("case %s is laid out for GROUPS 2, the design has %0d", name, groups));
+    if (groups != case_groups)
+      bench_failure($sformatf("case %s is laid out for GROUPS %0d, the design has %0d", name, case_groups, groups));
     for (int word = 0; word < WORDS; word++)
       for (int d = 0; d < CONDUCTORS; d++) model.set_tap_at(word, d, tap_of(case_taps[CONDUCTORS * word + d]));
     foreach (model.delay[j]) model.delay[j] = case_delays[j];
@@ -1216,7 +1220,7 @@ module fdl_tb;
       send_step(beats);
     end
     wait_steps_done(count * 1200 + 4000);
-    wait_clk(STEP_LIMIT + 40);
+    wait_clk(step_limit + 40);
     check_status(1'b1);
     check_steps_register();
     if (model.overflowed !== case_flags[0][1] || model.saturated !== case_flags[0][0])
@@ -1999,7 +2003,7 @@ module fdl_tb;
       send_step(beats);
     end
     wait_steps_done();
-    wait_clk(STEP_LIMIT + 40);
+    wait_clk(step_limit + 40);
     check_status(1'b1);
     if (!model.overflowed) bench_failure("bench: the overflow case did not wrap");
     clear_flags(32'h1 << ACC_OVF);
@@ -2008,7 +2012,7 @@ module fdl_tb;
     check_status(1'b1);
     send_steps(2, FULL);
     wait_steps_done();
-    wait_clk(STEP_LIMIT + 40);
+    wait_clk(step_limit + 40);
     check_status(1'b1);
 
     // FLAGS THROUGH hresetn AND rst_n
@@ -2035,7 +2039,7 @@ module fdl_tb;
     run_start();
     send_steps(12, FULL, 0, 2);
     wait_steps_done();
-    wait_clk(STEP_LIMIT + 40);
+    wait_clk(step_limit + 40);
     check_status(1'b1);
     run_stop();
   endtask
@@ -2080,6 +2084,9 @@ module fdl_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("step_limit=%d", step_limit));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("case_groups=%d", case_groups));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     foreach (streams[s]) streams[s] = new(64'h9E37_79B9_7F4A_7C15 * (64'(seed) * 4 + 64'(s) + 1));
