@@ -47,3 +47,13 @@ equiv: $(EQUIV_NETLIST)
 	@GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" KIT="$(FDL_KIT)" DESIGN_GROUPS=$(GROUPS) RTL_FILES="$(RTL_FILES)" \
 	    RTL_INCLUDES="$(RTL_INCLUDES)" EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(EQUIV_STAGES) \
 	    EQUIV_DIR=$(EQUIV_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
+
+# BENCH AT OTHER GROUPS
+# Each entry is GROUPS:STEP_CYCLES, with the specification's step time at that count as the bench's limit.
+BENCH_GROUPS ?= 1:1024 3:352
+BENCH_GROUPS_DIR ?= build/groups/bench
+
+.PHONY: bench-groups
+
+bench-groups:
+	tools/bench_groups.sh $(BENCH_GROUPS_DIR) $(BENCH_GROUPS)
