@@ -74,6 +74,21 @@ A step takes the 504 words, a pause of 7 cycles for the snapshot, and about 9 cy
 
 After a run start the clear of 512 cycles and the first bulk come before beat 3 of step 0 is accepted, about 1,040 cycles at GROUPS = 2.
 
+Size by GROUPS
+~~~~~~~~~~~~~~
+
+We synthesized the unit at each value of GROUPS (``make synth GROUPS=N``, slow corner, before the scan swap) and ran the testbench's vectors and workload runs at each value in the simulator. At GROUPS = 1 and 3 the step times above are the bench's limit (``make bench-groups``), and the vector cases are generated again from the reference model at that value, because the coefficient layout and the result of a wrapped lane depend on it. Both runs give the same step and latency figures. Cells and area below are those of the standard cells, SRAMs apart. Only GROUPS = 2 has been placed, routed and signed off.
+
+======  ==============  ====================  =====  ===========  ==============
+GROUPS  Standard cells  Cell area (um2)       SRAMs  Step cycles  Latency cycles
+======  ==============  ====================  =====  ===========  ==============
+1       47,296          677,465               10     1,024        20
+2       81,293          1,121,352             10     520          17
+3       115,864         1,572,220             12     352          16
+======  ==============  ====================  =====  ===========  ==============
+
+GROUPS = 1 keeps the ten SRAMs with 40% less cell area, but its step of 1,024 cycles needs 10 us solver steps and misses the limit of 600. GROUPS = 3 needs twelve SRAMs, because each group has its own coefficient bank, and 40% more cell area for a step time that the 5 us cadence does not use. GROUPS = 2 is the smallest value that meets the step limit, and it gives the ten SRAMs of the Memories section.
+
 Memories
 --------
 
