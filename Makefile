@@ -32,7 +32,7 @@ xcheck:
 	tools/xcheck.sh . build/xcheck
 
 # The whole sign-off, on a clean build of every stage, and the project's own checks.
-signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers scan-shift xcheck
+signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers check-topmetal2 scan-shift xcheck
 	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final --record
 

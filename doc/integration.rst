@@ -27,6 +27,11 @@ Power
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, running north to south. The chip's TopMetal2 grid feeds them where its straps cross. The block's IR-drop figure is computed with feed points on every TopMetal1 strap at those crossings, assuming horizontal TopMetal2 straps of each net at a pitch of 200 um. The block is sized for 2% static drop from those points, so that the chip's own TopMetal2 drop may take up to 1% within the specification's 3% per rail. TopMetal2 is left entirely to the chip. The TopMetal2 spacing rule of the kit (TM2.bR) is therefore the chip's to meet.
 
+Metal fill and TopMetal2
+------------------------
+
+The block carries no metal fill. Density on every layer is left to the chip's fill over the block, and the block's sign-off DRC did not check density. The GDS holds no shape on TopMetal2 in any datatype, which ``make check-topmetal2`` checks on ``final.gds``. The signed-off layout passes it.
+
 Test
 ----
 

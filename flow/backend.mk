@@ -54,7 +54,7 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers
+.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers check-topmetal2
 
 cts: $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_global_route.odb
@@ -121,3 +121,7 @@ check-hold-buffers: $(PNR_DIR)/final.odb
 	@HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) -no_init -exit scripts/check_hold_buffers.tcl \
 	    > $(PNR_DIR)/6_hold_buffers.log 2>&1; result=$$?; grep '^check_hold_buffers' $(PNR_DIR)/6_hold_buffers.log \
 	    || echo "check_hold_buffers: no result, see $(PNR_DIR)/6_hold_buffers.log"; exit $$result
+
+# The chip owns TopMetal2, so the block's GDS must hold no shape on it.
+check-topmetal2: $(PNR_DIR)/final.gds
+	@$(PYTHON_EXE) scripts/check_topmetal2.py --map $(GDS_MAP) $(PNR_DIR)/final.gds
