@@ -123,7 +123,7 @@ Scan is added in two steps, because the layout tool has no scan commands.
 * After the floorplan, and before the grid, every flop is rebuilt as its scan twin under its own name, with SCE on scan_en. The pins map one to one (D, CLK, RESET_B, Q), and SCD is left for the chains.
 * After the first global placement, the flops of each clock are ordered along one serpentine path over strips of four rows and cut into equal chains. A flop behind a clock gate belongs to the gate's clock. Chains 0 to 14 hold the 8,741 flops of clk (582 or 583 each) and chain 15 the 89 flops of hclk. A chain that would end on a synchronizer first stage (``*sync_stage1*``) ends on its last other flop. Each scan_out port leaves its tie and is driven by its chain's last flop through an AND with scan_en and a port buffer by the pin.
 
-scan_en gets a buffer tree of fanout 8, built by location over all its 8,852 loads. The timing-driven placer strings buffers and inverters of its own on scan_en and on the tie nets, which timing holds constant in both modes, so no repair would size them. The flow strips them off before the stitch. The tree is then sized by repair_design with the case analysis of scan_en lifted, after placement and again on the routed database. Every tie load gets a tie cell of its own (10,443 of them, 76,000 um2), and the test ports get their buffers by their pins once the chains are in.
+scan_en gets a buffer tree of fanout 8, built by location over all its 8,852 loads. The timing-driven placer strings buffers and inverters of its own on scan_en and on the tie nets, which mode func holds constant, so no repair would size them. The flow strips them off before the stitch. Placement times mode func alone, so there the tree is sized by repair_design with the case analysis of scan_en lifted. From the clock tree on, mode shift times scan_en as an input under the shift budget (0 to 10 ns against each clock), so setup, hold and slew reach every scan-enable pin and clock-gate test enable, and the routed repair sizes the tree in that mode. A hold miss on scan_en would be mended at the root, by delay cells behind its port buffer, ahead of the tree. Every tie load gets a tie cell of its own (10,443 of them, 76,000 um2), and the test ports get their buffers by their pins once the chains are in.
 
 Placement
 ---------
@@ -140,7 +140,7 @@ Repair                           806 buffers by repair_design, 335 in and 395 ou
 Run time, floorplan to placed    about 25 s on 8 threads
 ===============================  =================================
 
-The worst paths run from the SRAMs' read data to their capture registers (6.77 ns clock to A_DOUT with the 5% derate, two inverters, a mux and 0.35 ns setup of the scan flop). The lanes follow at +0.34 ns and the combiner at +0.49 ns. The clock tree is to bring each SRAM 0.3 ns ahead of its registers, and the read paths gain that much.
+The worst paths run from the SRAMs' read data to their capture registers (6.77 ns clock to A_DOUT with the 5% derate, two inverters, a mux and 0.35 ns setup of the scan flop). The lanes follow at +0.34 ns and the combiner at +0.49 ns. The clock tree brings each SRAM 0.4 ns ahead of its registers, and the read paths gain that much.
 
 =====  ==============  ===========  ========================
 Band   Cells           Use          Own registers inside
@@ -152,6 +152,29 @@ spine  651,475 um2     42.8%
 =====  ==============  ===========  ========================
 
 Utilization at placement is 4 points under the target, since the clock tree and hold repair are still to come. We hold the placed design to 66% +/- 5 points for that reason.
+
+Clock tree
+----------
+
+clk enters at the south edge under the spine (x = 242 um) and reaches 8,741 registers and the ten SRAMs. 5,160 of the registers sit behind the two MAC group clock gates, 2,580 each, and each SRAM behind a gate of its own. The farthest register from the pin lies 3,693 um away by Manhattan distance, a group 0 register at the top of the east region. hclk enters beside it and reaches 89 registers within 814 um.
+
+The floor for clk follows from that distance. ``scripts/repeated_wire.tcl`` times a chain of repeaters on the clock layers' estimated resistance and capacitance (Metal4 and Metal5) at the slow corner. The fastest is sg13g2_buf_16 every 1.5 to 2 mm, at 164 ps/mm with a slew of 0.15 to 0.24 ns. A buffer every 400 um, the spacing of the e60377b tree, costs 299 ps/mm.
+
+=================================================  ===========  =================================================
+Part of the path to the farthest register          Delay (ns)   Basis
+=================================================  ===========  =================================================
+clk port, driven by sg13g2_buf_8                   0.06         measured at the pin
+3.69 mm of repeated Metal4 and Metal5 wire         0.61         164 ps/mm
+MAC group clock gate (sg13g2_slgcp_1)              0.19         measured in run25
+2,580 registers at fanout 8: four levels           0.52         0.13 ns a level, as in the hclk tree
+Floor                                              1.38
+=================================================  ===========  =================================================
+
+The distance alone sets 0.67 ns. The sum counts no overlap between the repeaters and the fanout levels, so the true floor lies between the two. For hclk the floor is its three fanout levels and the pin, 0.45 ns, since its wires fit within those levels.
+
+The tree is built by the tree builder of sg13g2_buf_8 and buf_16 alone, so that no weak cell sits above the leaves, with repeaters placed by the wire's own delay, leaves of at most 8 sinks and a slew aim of 0.2 ns at the registers. The SRAM gates are not left to the builder, which balances them with the registers and ignores their lead. Each hangs on one of two sg13g2_buf_16 roots by the clk pin (one for the west SRAMs, one for the east) through a tap, and its wire runs up the spine, west of the macro rows, with a buf_16 every 800 um. Delay cells in front of each gate bring the SRAM 0.4 ns ahead of the registers around it, on estimated wires in the tree stage and again on extracted wires in the routed repair.
+
+The routed layout reaches the registers of clk 1.69 to 2.02 ns after the pin at the slow corner, about 45% over the floor with its gate and levels, and those of hclk at 0.46 to 0.47 ns. The attempts to come nearer and their figures are in runs/clock_tree.rst. The insertion delays that the chip's clock owner needs are in the Integration notes.
 
 Running and checking
 --------------------

@@ -30,6 +30,7 @@ export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_16
 export SRAM_CLOCK_PIECE ?= 800
 export SRAM_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
 export SRAM_CLOCK_DELAY_LIMIT ?= 12
+export SRAM_CLOCK_TRIM_LIMIT ?= 4
 export SCAN_ENABLE_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 
 # timing repair
@@ -54,7 +55,7 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers check-topmetal2
+.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers check-topmetal2 clock-report
 
 cts: $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_global_route.odb
@@ -64,7 +65,7 @@ finish: $(PNR_DIR)/final.gds
 views: $(PNR_DIR)/final_slow.lib $(PNR_DIR)/final_fast.lib
 picture: $(PNR_DIR)/final.png
 
-$(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC)
+$(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/sram_clock.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC)
 	$(BACKEND_RUN) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
 
 # Detailed routing starts only when no gcell edge of the global route is short of tracks.
@@ -76,7 +77,7 @@ $(PNR_DIR)/5_route.odb: flow/detail_route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $
 	$(BACKEND_RUN) -log $(PNR_DIR)/5_route.log flow/detail_route.tcl
 
 # The last violations after extraction are repaired on the routed database.
-$(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/sram_clock.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/5_repair.log flow/repair_routed.tcl
 
 # Parasitics come from the open tools' extraction, which sign-off runs too, and the slack of each
@@ -125,3 +126,14 @@ check-hold-buffers: $(PNR_DIR)/final.odb
 # The chip owns TopMetal2, so the block's GDS must hold no shape on it.
 check-topmetal2: $(PNR_DIR)/final.gds
 	@$(PYTHON_EXE) scripts/check_topmetal2.py --map $(GDS_MAP) $(PNR_DIR)/final.gds
+
+# Insertion delay and port-register skew for the chip's clock owner, one session a corner and mode.
+CLOCK_REPORT_CLOCKS ?= clk hclk
+clock-report: $(PNR_DIR)/final.odb
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	    REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_CLOCKS="$(CLOCK_REPORT_CLOCKS)" \
+	    $(OPENROAD) -no_init -exit scripts/report_clock_tree.tcl > $(PNR_DIR)/6_clock_tree_$${corner}_$$mode.log 2>&1; \
+	    result=$$?; grep '^report_clock_tree' $(PNR_DIR)/6_clock_tree_$${corner}_$$mode.log \
+	        || echo "report_clock_tree $$corner $$mode: no result, see $(PNR_DIR)/6_clock_tree_$${corner}_$$mode.log"; \
+	    test $$result -eq 0 || status=1; \
+	done; done; exit $$status

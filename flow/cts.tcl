@@ -2,44 +2,7 @@ set design_db $::env(PLACE_DB)
 source [file join [file dirname [info script]] scenes.tcl]
 set units [$block getDbUnitsPerMicron]
 
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock edge reaches [get_full_name $pin] in $scene"
-    }
-    expr {($early + $late) / 2}
-}
-
-# distance of an SRAM clock pin from its lead, late counting double
-proc lead_miss {clock_pin around} {
-    set late [expr {$::env(SRAM_CLOCK_LEAD) - [mean_arrival $around func_slow] + [clock_arrival $clock_pin func_slow]}]
-    expr {$late > 0 ? 2 * $late : -$late}
-}
-
-proc get_location {pin} {
-    set block [ord::get_db_block]
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    lmap value [$inst getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }
-}
-
-proc insert_delay {cell pin location} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay_net -location $location]
-    estimate_parasitics -placement
-    return $buffer
-}
-
-proc remove_delay {buffer pin} {
-    set block [ord::get_db_block]
-    set feed [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
-    set spare [get_nets -of_objects $pin]
-    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin name]]
-    $iterm disconnect
-    $iterm connect [$block findNet [get_full_name $feed]]
-    delete_instance $buffer
-    delete_net $spare
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 # A repeater that lands on an SRAM is moved off it along y, to the nearer edge, so that legalization
 # does not carry it far up a macro row and leave one piece of the wire far too long.
@@ -109,12 +72,6 @@ proc point_along {path distance} {
     lindex $path end
 }
 
-proc mean_arrival {pins scene} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
-    expr {$sum / [llength $pins]}
-}
-
 # CLOCK TREES
 estimate_parasitics -placement
 # A distance between buffers, if set, cuts the upper levels' wires into shorter pieces.
@@ -180,17 +137,6 @@ dict for {side pins} $sides {
 
 set lead_table {}
 foreach {macro gate_clock} $gates {
-    set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
-    set around {}
-    foreach pin [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only] {
-        lappend around {*}[get_pins -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
-    }
-    foreach pin [get_fanin -to [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"] -startpoints_only] {
-        if {[get_property $pin is_register_clock] && [get_property $pin instance] ni $macros} {
-            lappend around $pin
-        }
-    }
-
     # tap by the root, and repeaters along the way to the gate
     set tap [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TAP_CELL) -load_pins [list $gate_clock] \
         -buffer_name sram_clock_tap -net_name sram_clock_tap_net -location $root_spot]
@@ -212,25 +158,9 @@ foreach {macro gate_clock} $gates {
     }
     estimate_parasitics -placement
 
-    # Delay cells go in front of the gate one at a time, each the one of the list that brings the gate
-    # nearest the target; arriving late counts double, since the SRAM's inputs have time to spare.
-    set location [get_location $gate_clock]
-    set delays 0
-    while {$delays < $::env(SRAM_CLOCK_DELAY_LIMIT) && [set miss [lead_miss $clock_pin $around]] > 0.05} {
-        set best ""
-        foreach cell $::env(SRAM_CLOCK_DELAY_CELLS) {
-            set buffer [insert_delay $cell $gate_clock $location]
-            set cost [lead_miss $clock_pin $around]
-            remove_delay $buffer $gate_clock
-            if {$cost < $miss && ($best eq "" || $cost < [lindex $best 1])} { set best [list $cell $cost] }
-        }
-        if {$best eq ""} break
-        set buffer [insert_delay [lindex $best 0] $gate_clock $location]
-        lappend keep $buffer [get_nets -of_objects $gate_clock]
-        incr delays
-    }
+    set delays [trim_sram_lead $macro $macros $::env(SRAM_CLOCK_DELAY_LIMIT)]
     puts "SRAM clock of [get_full_name $macro]: [expr {$pieces - 1}] repeaters, $delays delay cells"
-    lappend lead_table [list $macro [expr {$pieces - 1}] $delays $around]
+    lappend lead_table [list $macro [expr {$pieces - 1}] $delays]
 }
 
 # Repairs leave the moved gates and their buffers as they are.
@@ -299,8 +229,9 @@ set report [open $::env(RESULTS_DIR)/4_cts.rpt w]
 slack_table $report "placement estimate"
 puts $report "\nsram                                        repeat  delays  lead_slow  lead_fast  registers  hold_slack"
 foreach entry $lead_table {
-    lassign $entry macro repeaters delays around
+    lassign $entry macro repeaters delays
     set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
+    set around [sram_neighbours $macro $macros]
     set row [list [get_full_name $macro] $repeaters $delays \
         [expr {[mean_arrival $around func_slow] - [clock_arrival $clock_pin func_slow]}] \
         [expr {[mean_arrival $around func_fast] - [clock_arrival $clock_pin func_fast]}] [llength $around]]

@@ -32,6 +32,24 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
+
+# SRAM CLOCK LEAD
+# Routing moves the leads that the tree stage set on estimated wires by up to 0.16 ns, so each is
+# trimmed again on the extracted wires.
+source [file join [file dirname [info script]] sram_clock.tcl]
+set ::sram_clock_estimate 0
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [get_cells [$inst getName]] : [continue]} }]
+set report [open ${stage}.rpt a]
+puts $report "\nsram                                        lead_before  lead_after  delay_cells"
+foreach macro $macros {
+    set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
+    set around [sram_neighbours $macro $macros]
+    set lead [expr {[mean_arrival $around func_slow] - [clock_arrival $clock_pin func_slow]}]
+    set delays [trim_sram_lead $macro $macros $::env(SRAM_CLOCK_TRIM_LIMIT)]
+    set trimmed [expr {[mean_arrival $around func_slow] - [clock_arrival $clock_pin func_slow]}]
+    puts $report [format "%-45s %10.3f %11.3f %12d" [get_full_name $macro] $lead $trimmed $delays]
+}
+close $report
 sram_hold_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
