@@ -12,8 +12,24 @@ Clock         Period       Notes
 clk           7.8125 ns    Drive with the equivalent of sg13g2_buf_8. The block's tree starts
                            at the pin, so the Liberty view's arcs include the insertion delay.
 hclk          20 ns        Asynchronous to clk. The block times its crossings internally.
-both, shift   40 ns        Mode shift, test_mode = 1 and scan_en = 1.
+both, shift   40 ns        Mode shift, test_mode = 1. scan_en is timed as an input in shift.
 ============  ===========  ===================================================================
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's tree adds the delays below to its clock pins, from the pin to the clock pin of each register and SRAM, as the mean of early and late arrival (``make clock-report``, run28, extracted). The chip's tree must allow for them at the solver's registers that talk to the block. Port registers are those that take an input or drive an output of the same clock, and their spread is the skew that the port budgets see. In shift every clk register is a port register, through scan_en.
+
+=====  ======  ===============  =================  =====================  ==========================
+Clock  Corner  Registers (ns)   SRAMs (ns)         Port registers, func   Port registers, shift
+=====  ======  ===============  =================  =====================  ==========================
+clk    slow    1.694 to 2.015   1.386 to 1.595     871, spread 0.194      8,741, spread 0.321
+clk    fast    0.758 to 0.972   0.637 to 0.677     871, spread 0.070      8,741, spread 0.214
+hclk   slow    0.464 to 0.470   none               89, spread 0.006       89, spread 0.006
+hclk   fast    0.198 to 0.203   none               89, spread 0.005       89, spread 0.005
+=====  ======  ===============  =================  =====================  ==========================
+
+Each SRAM is clocked about 0.4 ns ahead of the registers around it (0.32 to 0.43 ns at the slow corner), which the read paths need.
 
 The solver links are budgeted at 3.1 ns input and output delay from the mean clock arrival, because the solver is adjacent. The solver's own launch and capture registers must therefore sit on the same clock branch as the block's ``clk`` pin, within the skew that the chip's tree allows. The AHB ports are budgeted at 11 ns.
 

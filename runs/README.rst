@@ -246,3 +246,53 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.88
      - `whole sign-off on a clean rebuild <signoff_clean_rebuild.rst>`_
+   * - run24
+     - frozen outline, platform Liberty for cells and SRAM, scan_en free in shift
+     - GDS
+     - -0.114 (extracted)
+     - -1.042
+     - +0.109
+     - 341 / 0
+     - 0
+     - 2.87
+     - `timing matched to sign-off <flow_signoff_timing.rst>`_ (the platform's SRAM Liberty breaks every output's load limit)
+   * - run25
+     - SRAM Liberty from the kit; tree of buf_8 and buf_16, no fixed distance
+     - GDS, sign-off slack and electrical
+     - +0.011 (extracted), +0.023 (sign-off)
+     - 0
+     - +0.094, +0.086 (sign-off)
+     - 186 / 0
+     - 0
+     - 2.87
+     - `timing matched to sign-off <flow_signoff_timing.rst>`_, `clock tree <clock_tree.rst>`_
+   * - run26
+     - e60377b's tree settings on run25's placement
+     - GDS
+     - +0.009 (extracted)
+     - 0
+     - +0.099
+     - 185 / 0
+     - 0
+     - 2.87
+     - `clock tree <clock_tree.rst>`_
+   * - run27
+     - SRAM gates on branches of their own from the clk pin; open-tools extraction and one session a corner and mode in the final report
+     - GDS, sign-off slack and electrical
+     - +0.229 (extracted), +0.230 (sign-off)
+     - 0
+     - +0.103, +0.103 (sign-off)
+     - 456 / 0
+     - 0
+     - 2.87
+     - `clock tree <clock_tree.rst>`_, `scan_en in shift <scan_enable_shift.rst>`_
+   * - run28
+     - SRAM leads trimmed on the routed wires
+     - GDS, sign-off slack and electrical
+     - +0.049 (extracted), +0.048 (sign-off)
+     - 0
+     - +0.103, +0.103 (sign-off)
+     - 456 / 0
+     - 0
+     - 2.87
+     - `clock tree <clock_tree.rst>`_
