@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Every landing: model self-checks, bench and mutants, the flow at full size to the routed layout,
-# early sign-off on the placed layout, the floorplan check, the routed layout's own reports and
-# equivalence of the last netlist.
+# Every landing: model self-checks, bench and mutants, the bench at the other group counts, the flow
+# at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the
+# routed layout's own reports and equivalence of the last netlist.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,6 +25,9 @@ python3 -m unittest model/test_model.py
 # RTL AND BENCH
 step "sign-off: lock, design, bench, coverage, mutants"
 $SIGNOFF run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+step "bench at GROUPS 1 and 3"
+make bench-groups
 
 # LAYOUT
 step "synthesis and placement"
