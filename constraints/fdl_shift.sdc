@@ -58,11 +58,13 @@ set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # scan_en, against each domain
 # scan_en reaches the registers and clock gates of both clocks, and the scan_out[15] gate. Its budget is
-# given against hclk too, and each domain's pins are timed against their own clock only.
+# given against hclk too, so each domain's pins are timed against their own clock. Against the other
+# clock they are bounded by one shift period, which the tester holds scan_en for, and not by the core
+# period that bounds the functional crossings below.
 set_input_delay {*}$fabric -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # CLOCK CROSSINGS
 # hresetn is launched 10 ns after hclk, and the core reads it through a synchronizer of its own. The

@@ -14,7 +14,7 @@ The first try gave it a budget against clk alone. On the clean rebuild's layout 
     Endpoint: scan_out[15] (output port clocked by hclk)
      -21.25   slack (VIOLATED)
 
-scan_en reaches the hclk flops and the scan_out[15] gate too, and the bound of one core period that the SDC puts on every clk to hclk path (for the functional crossings) took it. scan_en now gets the same budget against hclk as well, and each domain's pins are timed against their own clock only, by a false path from the other clock through scan_en. That is a path between clocks, and the budget of the own clock still times every pin.
+scan_en reaches the hclk flops and the scan_out[15] gate too, and the bound of one core period that the SDC puts on every clk to hclk path (for the functional crossings) took it. scan_en now gets the same budget against hclk as well, so each domain's pins are timed against their own clock. A second try cut the paths from the other clock with a false path, and sign-off's early check failed it (``crossings/shift: clk to hclk: no bound on the paths to u_ahb.cmd_addr[10]$_DFFE_PP_/SCE ... and 8761 more``), since a crossing needs a bound. Those paths now get one shift period (``set_max_delay -ignore_clock_latency 40``), the time the tester holds scan_en, and the early check passes. On run28 the worst such path, scan_en to scan_out[11], has +13.9 ns.
 
 The clock tree stage checks scan_en hold in mode shift at the fast corner before the timing repair and would put delay cells at the root, behind the port buffer, rather than let the repair pad thousands of leaves. On run25 the worst was +0.733 ns and no cell was needed.
 
