@@ -9,8 +9,24 @@ limit=${XCHECK_SECONDS:-600}
 mkdir -p "$work"
 
 # SOURCES
-# The RTL list comes from design.json, the clock-gate cell and the SRAM from the kit.
-python3 - "$root/design.json" "$source_root" > "$work/sources.f" <<'PYTHON'
+# The RTL list comes from design.json, the clock-gate cell and the SRAM from the kit. With
+# XCHECK_NETLIST set, a gate netlist takes the RTL's place, on the kit's cell models.
+cells=$kit/sg13g2_stdcell/verilog
+sram=$kit/sg13g2_sram/verilog
+{
+    echo "-DFUNCTIONAL"
+    echo "$cells/sg13g2_udp.v"
+    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+} > "$work/sources.f"
+if [ -n "${XCHECK_NETLIST:-}" ]; then
+    echo "$cells/sg13g2_stdcell.v" >> "$work/sources.f"
+    realpath -m "$XCHECK_NETLIST" >> "$work/sources.f"
+else
+    awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$cells/sg13g2_stdcell.v" > "$work/slgcp.v"
+    test -s "$work/slgcp.v" || { echo "xcheck: sg13g2_slgcp_1 not found in the kit" >&2; exit 1; }
+    echo "$work/slgcp.v" >> "$work/sources.f"
+    python3 - "$root/design.json" "$source_root" >> "$work/sources.f" <<'PYTHON'
 import json, sys
 design = json.load(open(sys.argv[1]))
 for folder in design.get("inc") or []:
@@ -18,18 +34,8 @@ for folder in design.get("inc") or []:
 for name in design["files"]:
     print(f"{sys.argv[2]}/{name}")
 PYTHON
-cells=$kit/sg13g2_stdcell/verilog
-sram=$kit/sg13g2_sram/verilog
-awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$cells/sg13g2_stdcell.v" > "$work/slgcp.v"
-test -s "$work/slgcp.v" || { echo "xcheck: sg13g2_slgcp_1 not found in the kit" >&2; exit 1; }
-{
-    echo "-DFUNCTIONAL"
-    echo "$cells/sg13g2_udp.v"
-    echo "$work/slgcp.v"
-    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    echo "$root/tests/xcheck/xcheck_tb.sv"
-} >> "$work/sources.f"
+fi
+echo "$root/tests/xcheck/xcheck_tb.sv" >> "$work/sources.f"
 while read -r entry; do
     case $entry in -*) continue ;; esac
     test -s "$entry" || { echo "xcheck: missing $entry" >&2; exit 1; }
