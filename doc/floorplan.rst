@@ -140,7 +140,7 @@ Repair                           806 buffers by repair_design, 335 in and 395 ou
 Run time, floorplan to placed    about 25 s on 8 threads
 ===============================  =================================
 
-The worst paths run from the SRAMs' read data to their capture registers (6.77 ns clock to A_DOUT with the 5% derate, two inverters, a mux and 0.35 ns setup of the scan flop). The lanes follow at +0.34 ns and the combiner at +0.49 ns. The clock tree brings each SRAM 0.4 ns ahead of its registers, and the read paths gain that much.
+The worst paths run from the SRAMs' read data to their capture registers (6.77 ns clock to A_DOUT with the 5% derate, two inverters, a mux and 0.35 ns setup of the scan flop). The lanes follow at +0.34 ns and the combiner at +0.49 ns. The clock tree brings each SRAM 0.45 ns ahead of its registers, and the read paths gain that much.
 
 =====  ==============  ===========  ========================
 Band   Cells           Use          Own registers inside
@@ -172,7 +172,7 @@ Floor                                              1.38
 
 The distance alone sets 0.67 ns. The sum counts no overlap between the repeaters and the fanout levels, so the true floor lies between the two. For hclk the floor is its three fanout levels and the pin, 0.45 ns, since its wires fit within those levels.
 
-The tree is built by the tree builder of sg13g2_buf_8 and buf_16 alone, so that no weak cell sits above the leaves, with repeaters placed by the wire's own delay, leaves of at most 8 sinks and a slew aim of 0.2 ns at the registers. The SRAM gates are not left to the builder, which balances them with the registers and ignores their lead. Each hangs on one of two sg13g2_buf_16 roots by the clk pin (one for the west SRAMs, one for the east) through a tap, and its wire runs up the spine, west of the macro rows, with a buf_16 every 800 um. Delay cells in front of each gate bring the SRAM 0.4 ns ahead of the registers around it, on estimated wires in the tree stage and again on extracted wires in the routed repair.
+The tree is built by the tree builder of sg13g2_buf_8 and buf_16 alone, so that no weak cell sits above the leaves, with repeaters placed by the wire's own delay, leaves of at most 8 sinks and a slew aim of 0.2 ns at the registers. The SRAM gates are not left to the builder, which balances them with the registers and ignores their lead. Each hangs on one of two sg13g2_buf_16 roots by the clk pin (one for the west SRAMs, one for the east) through a tap, and its wire runs up the spine, west of the macro rows, with a buf_16 every 800 um. Delay cells in front of each gate bring the SRAM 0.45 ns ahead of the registers around it, on estimated wires in the tree stage and again on extracted wires in the routed repair.
 
 The routed layout reaches the registers of clk 1.69 to 2.02 ns after the pin at the slow corner, about 45% over the floor with its gate and levels, and those of hclk at 0.46 to 0.47 ns. The attempts to come nearer and their figures are in runs/clock_tree.rst. The insertion delays that the chip's clock owner needs are in the Integration notes.
 

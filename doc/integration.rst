@@ -29,7 +29,7 @@ hclk   slow    0.464 to 0.470   none               89, spread 0.006       89, sp
 hclk   fast    0.198 to 0.203   none               89, spread 0.005       89, spread 0.005
 =====  ======  ===============  =================  =====================  ==========================
 
-Each SRAM is clocked about 0.4 ns ahead of the registers around it (0.32 to 0.43 ns at the slow corner), which the read paths need.
+Each SRAM is clocked about 0.45 ns ahead of the registers around it, which the read paths need.
 
 The solver links are budgeted at 3.1 ns input and output delay from the mean clock arrival, because the solver is adjacent. The solver's own launch and capture registers must therefore sit on the same clock branch as the block's ``clk`` pin, within the skew that the chip's tree allows. The AHB ports are budgeted at 11 ns.
 

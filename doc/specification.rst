@@ -174,7 +174,7 @@ The floorplan, with its derived sizes and margins, is in the Floorplan document.
 Timing plan
 ~~~~~~~~~~~
 
-The SRAM read (clock to DOUT 6.4 to 6.6 ns at the slow corner) sets the period. With 5% derate and 0.25 ns uncertainty about 0.35 ns is left for the DOUT wire and the capture register's setup if the SRAM and register clocks arrive together. The scan flop that captures the read takes 0.35 ns of that for its own setup, so we clock every SRAM 0.4 ns (+/- 0.1 ns) ahead of the registers around it, which SRAM input setup can afford with over 5 ns of slack. After the capture register, the history sample broadcast and the tap fan-out get a full cycle each. The accumulate loop stays one cycle, because the architecture fixes one tap per cycle.
+The SRAM read (clock to DOUT 6.4 to 6.6 ns at the slow corner) sets the period. With 5% derate and 0.25 ns uncertainty about 0.35 ns is left for the DOUT wire and the capture register's setup if the SRAM and register clocks arrive together. The scan flop that captures the read takes 0.35 ns of that for its own setup. We therefore clock every SRAM 0.45 ns (within 0.1 ns) ahead of the registers around it, which leaves the read paths about 0.1 ns for later routing changes such as an ECO's, and which SRAM input setup can afford with over 5 ns of slack. After the capture register, the history sample broadcast and the tap fan-out get a full cycle each. The accumulate loop stays one cycle, because the architecture fixes one tap per cycle.
 
 Hold into the SRAMs binds at both corners (0.85 ns on A_ADDR and 1.05 ns on A_DIN and A_BM slow, 0.34 and 0.41 ns fast), and the clock lead adds to it. We budget one delay cell on each of the roughly 600 driven SRAM inputs, about 10,000 um2 or 0.6% of cell area, and repair hold into the SRAMs with a 0.1 ns margin. The rest of the 2% hold-buffer budget serves scan shift and the ports.
 

@@ -24,7 +24,7 @@ export CTS_MAX_SKEW ?= 0.15
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
 export CTS_BUF_DISTANCE ?= 0
-export SRAM_CLOCK_LEAD ?= 0.4
+export SRAM_CLOCK_LEAD ?= 0.45
 export SRAM_CLOCK_ROOT_CELL ?= sg13g2_buf_16
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_16
 export SRAM_CLOCK_PIECE ?= 800
@@ -35,8 +35,11 @@ export SCAN_ENABLE_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 
 # timing repair
 # HOLD_UNCERTAINTY must equal the SDC's hold uncertainty, which the SRAM margin replaces at their pins.
+# The routed repair leaves 0.1 ns of setup and 10% of the transition limit on the paths it mends, for
+# the nets that a later ECO reroutes.
 export SETUP_SLACK_MARGIN ?= 0.0
-export ROUTED_SETUP_MARGIN ?= 0.0
+export ROUTED_SETUP_MARGIN ?= 0.1
+export ROUTED_SLEW_MARGIN ?= 10
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 export HOLD_UNCERTAINTY ?= 0.04
@@ -62,7 +65,7 @@ global_route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
 repair_routed: $(PNR_DIR)/5_repair.odb
 finish: $(PNR_DIR)/final.gds
-views: $(PNR_DIR)/final_slow.lib $(PNR_DIR)/final_fast.lib
+views: $(PNR_DIR)/final.gds $(PNR_DIR)/final_slow.lib $(PNR_DIR)/final_fast.lib
 picture: $(PNR_DIR)/final.png
 
 $(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/sram_clock.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC)
@@ -85,10 +88,11 @@ $(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/sram_clock.tcl flow/scenes.
 $(PNR_DIR)/final.odb: flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/via_resistance.tcl flow/scenes.tcl \
         $(FLOW_SETTINGS) $(PNR_DIR)/5_repair.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/6_finish.log flow/finish.tcl
-	$(PIN_CPUS) $(PNR_CPUS) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/extract.tcl > $(PNR_DIR)/6_extract.log 2>&1 \
+	EXTRACT_DEF=$(PNR_DIR)/final.def $(PIN_CPUS) $(PNR_CPUS) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/extract.tcl \
+	    > $(PNR_DIR)/6_extract.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/6_extract.log; rm -f $@; exit 1; }
 	for corner in slow fast; do for mode in func shift; do \
-	    REPORT_CORNER=$$corner REPORT_MODE=$$mode $(BACKEND_RUN) -log $(PNR_DIR)/6_report_$${mode}_$$corner.log \
+	    REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_EXTRA_SDC= $(BACKEND_RUN) -log $(PNR_DIR)/6_report_$${mode}_$$corner.log \
 	        flow/final_report.tcl || { rm -f $@; exit 1; }; \
 	done; done
 	{ echo "scene        setup_wns  setup_tns   hold_wns   hold_tns   (extracted, one corner and mode a session)"; \

@@ -1,6 +1,6 @@
 # Sign-off extracts the routed layout from its DEF in the open tools, and this step does the same, so
 # that the flow's last report and checks read the parasitics that sign-off will time.
-set final $::env(RESULTS_DIR)/final
+set final [file rootname $::env(EXTRACT_DEF)]
 
 # DESIGN
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

@@ -51,7 +51,7 @@ foreach macro $macros {
 }
 close $report
 sram_hold_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
-repair_design
+repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 sram_hold_margin 0

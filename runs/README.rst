@@ -296,3 +296,23 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.87
      - `clock tree <clock_tree.rst>`_
+   * - run29
+     - SRAM lead 0.45 ns
+     - GDS
+     - +0.007 (extracted)
+     - 0
+     - +0.099
+     - 423 / 0
+     - 0
+     - 2.87
+     - `clock tree <clock_tree.rst>`_ (one data pin at 1.203 ns)
+   * - run30
+     - routed repair to +0.1 ns setup and 10% under the transition limit
+     - GDS, ECO stage
+     - +0.173 (extracted)
+     - 0
+     - +0.099
+     - 423 / 0
+     - 0
+     - 2.87
+     - `clock tree <clock_tree.rst>`_, `ECO revision <eco.rst>`_
