@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Every landing: model self-checks, bench and mutants, the bench at the other group counts, the flow
 # at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the
-# routed layout's own reports and equivalence of the last netlist.
+# routed layout's own reports, the ECO stage on it with its reports, and equivalence of the
+# synthesized, the routed and the ECO netlist.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,14 @@ make $PNR_DIR/final.odb PNR_DIR=$PNR_DIR
 step "routed layout reports"
 python3 scripts/check_flow.py $PNR_DIR signoff/pending
 
+# ECO REVISION
+ECO_DIR=build/eco
+step "ECO stage on the routed layout"
+make $ECO_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+
+step "ECO layout reports and instance share"
+make eco-check-reports eco-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+
 # EQUIVALENCE
 step "equivalence of the synthesized netlist"
 if ! make equiv; then
@@ -58,6 +67,13 @@ if ! make equiv EQUIV_NETLIST=$PNR_DIR/final.v EQUIV_DIR=build/synth/equiv_route
     grep -q '^equiv_routed ' signoff/pending || exit 1
     echo "equivalence of the routed netlist failed, a miss listed in signoff/pending"
     listed+=(equiv_routed)
+fi
+
+step "equivalence of the ECO netlist"
+if ! make equiv EQUIV_NETLIST=$ECO_DIR/final.v EQUIV_DIR=build/synth/equiv_eco; then
+    grep -q '^equiv_eco ' signoff/pending || exit 1
+    echo "equivalence of the ECO netlist failed, a miss listed in signoff/pending"
+    listed+=(equiv_eco)
 fi
 
 echo
