@@ -237,7 +237,9 @@ result [expr {$supply_ports == 2 && [dict keys $supply_pin_layers] eq "TopMetal1
     "$supply_ports supply ports, pins on [join [dict keys $supply_pin_layers] {, }]"
 
 # SCAN
-# Chains are traced from each scan input through scan data pins, buffers and inverter pairs to the scan output.
+# Chains are traced from each scan input through scan data pins, buffers, delay cells and inverter pairs
+# to the scan output. On a routed layout hold repair has put delay cells on the chains and repairs may
+# have resized the scan_out gates.
 proc repeater {inst} {
     set inputs 0
     set outputs 0
@@ -247,7 +249,7 @@ proc repeater {inst} {
     }
     set master [[$inst getMaster] getName]
     if {$inputs != 1 || $outputs != 1} { return "" }
-    if {[string match {*_buf_*} $master]} { return 0 }
+    if {[string match {*_buf_*} $master] || [string match {*_dlygate*} $master]} { return 0 }
     if {[string match {*_inv_*} $master]} { return 1 }
     return ""
 }
@@ -276,7 +278,8 @@ proc reached {net} {
                         lappend queue [$out getNet] [expr {$parity ^ $kind}]
                     }
                 }
-            } elseif {[[$inst getMaster] getName] eq $scan_out_gate && [[$pin getMTerm] getName] eq "A"} {
+            } elseif {[regsub {_[0-9]+$} [[$inst getMaster] getName] ""] eq [regsub {_[0-9]+$} $scan_out_gate ""]
+                      && [[$pin getMTerm] getName] eq "A"} {
                 lappend queue [[$inst findITerm X] getNet] $parity
             }
         }
