@@ -3,6 +3,22 @@ Integration notes
 
 The chip's network solver carries four copies of ``fdl``. Each is the same hardened block, placed as a macro with its solver links facing the solver and its AHB, clock, reset and test pins facing the fabric. This page lists what the chip must provide and what the hand-off views contain.
 
+Revisions
+---------
+
+The block is handed over in two revisions of one design. Both have the same RTL, netlist function, macros, pins, outline, power grid and clock tree.
+
+===========  ====================================================================================
+Revision     Use
+===========  ====================================================================================
+fdl          the base: hold uncertainty 40 ps, data-net transition 1.2 ns
+fdl_eco      the ECO revision on the base's routed database: hold uncertainty 60 ps at both corners
+             and data-net transition 0.8 ns, for the chip's full-chip variation figures and the
+             reliability review
+===========  ====================================================================================
+
+The chip should use fdl_eco. It differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``. The figures of both revisions, and the commit and run that made them, are in the README and runs/eco.rst.
+
 Clocks
 ------
 
@@ -51,12 +67,12 @@ The block carries no metal fill. Density on every layer is left to the chip's fi
 Test
 ----
 
-Sixteen scan chains: chains 0 to 14 on ``clk``, chain 15 on ``hclk``. scan_en must be held low and test_mode low in functional operation. In shift mode every SRAM is disabled, so shift never writes a memory. The SRAMs' BIST ports are tied off inside the block and are not reachable from the chip.
+Sixteen scan chains: chains 0 to 14 on ``clk``, chain 15 on ``hclk``. scan_en must be held low and test_mode low in functional operation. In shift, test_mode is held high and scan_en is timed as an input with 0 to 10 ns of the 40 ns period against each clock, so the tester may move it within that window. In shift mode every SRAM is disabled, so shift never writes a memory. The SRAMs' BIST ports are tied off inside the block and are not reachable from the chip.
 
 Hand-off views
 --------------
 
-``make finish views`` builds, from a clean checkout, the views below in ``build/pnr/``.
+``make views`` builds, from a clean checkout, the views below for each revision: the base's in ``build/pnr/`` and the ECO revision's in ``build/eco/``. Nothing built is committed.
 
 ======================  ====================================================================
 View                    Content
@@ -70,4 +86,9 @@ final_slow.spef         parasitics at the slow corner (final_fast.spef at the fa
 final.sdc               constraints of mode func (final_shift.sdc those of mode shift)
 ======================  ====================================================================
 
-The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output.
+The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output. The ECO revision's models are written from the same constraints as the base's, since a model carries no clock uncertainty, and its SDC files hold its 60 ps and 0.8 ns.
+
+Models behind the figures
+-------------------------
+
+The SRAM's timing comes from the kit's Liberty at the slow, typical and fast corners, so no timing figure is an estimate on its account. Power (and with it the IR-drop figure) is computed at the typical corner, the SRAM's internal power included, on the bench's steady workload, and is an estimate for the other corners. The SRAMs are abstract in DRC and LVS, which check the block around them and not their inside. The block's timing models are abstracts of the routed layout at two corners and do not model crosstalk.
