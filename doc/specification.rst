@@ -77,7 +77,7 @@ After a run start the clear of 512 cycles and the first bulk come before beat 3 
 Size by GROUPS
 ~~~~~~~~~~~~~~
 
-We synthesized the unit at each value of GROUPS (``make synth GROUPS=N``, slow corner, before the scan swap) and ran the testbench's vectors and workload runs at each value in the simulator. At GROUPS = 1 and 3 the step times above are the bench's limit (``make bench-groups``), and the vector cases are generated again from the reference model at that value, because the coefficient layout and the result of a wrapped lane depend on it. Both runs give the same step and latency figures. Cells and area below are those of the standard cells, SRAMs apart. Only GROUPS = 2 has been placed, routed and signed off.
+The unit was synthesized at each value of GROUPS (``make synth GROUPS=N``, slow corner, before the scan swap) and the testbench's vectors and workload runs were run at each value in the simulator. At GROUPS = 1 and 3 the step times above are the bench's limit (``make bench-groups``), and the vector cases are generated again from the reference model at that value, because the coefficient layout and the result of a wrapped lane depend on it. Both runs give the same step and latency figures. Cells and area below are those of the standard cells, SRAMs apart. Only GROUPS = 2 has been placed, routed and signed off.
 
 ======  ==============  ====================  =====  ===========  ==============
 GROUPS  Standard cells  Cell area (um2)       SRAMs  Step cycles  Latency cycles
@@ -174,9 +174,9 @@ The floorplan, with its derived sizes and margins, is in the Floorplan document.
 Timing plan
 ~~~~~~~~~~~
 
-The SRAM read (clock to DOUT 6.4 to 6.6 ns at the slow corner) sets the period. With 5% derate and 0.25 ns uncertainty about 0.35 ns is left for the DOUT wire and the capture register's setup if the SRAM and register clocks arrive together. The scan flop that captures the read takes 0.35 ns of that for its own setup. We therefore clock every SRAM 0.45 ns (within 0.1 ns) ahead of the registers around it, which leaves the read paths about 0.1 ns for later routing changes such as an ECO's, and which SRAM input setup can afford with over 5 ns of slack. After the capture register, the history sample broadcast and the tap fan-out get a full cycle each. The accumulate loop stays one cycle, because the architecture fixes one tap per cycle.
+The SRAM read (clock to DOUT 6.4 to 6.6 ns at the slow corner) sets the period. With 5% derate and 0.25 ns uncertainty about 0.35 ns is left for the DOUT wire and the capture register's setup if the SRAM and register clocks arrive together. The scan flop that captures the read takes 0.35 ns of that for its own setup. Every SRAM is therefore clocked 0.45 ns (within 0.1 ns) ahead of the registers around it, which leaves the read paths about 0.1 ns for later routing changes such as an ECO's, and which SRAM input setup can afford with over 5 ns of slack. After the capture register, the history sample broadcast and the tap fan-out get a full cycle each. The accumulate loop stays one cycle, because the architecture fixes one tap per cycle.
 
-Hold into the SRAMs binds at both corners (0.85 ns on A_ADDR and 1.05 ns on A_DIN and A_BM slow, 0.34 and 0.41 ns fast), and the clock lead adds to it. We budget one delay cell on each of the roughly 600 driven SRAM inputs, about 10,000 um2 or 0.6% of cell area, and repair hold into the SRAMs with a 0.1 ns margin. The rest of the 2% hold-buffer budget serves scan shift and the ports.
+Hold into the SRAMs binds at both corners (0.85 ns on A_ADDR and 1.05 ns on A_DIN and A_BM slow, 0.34 and 0.41 ns fast), and the clock lead adds to it. The plan budgets one delay cell on each of the roughly 600 driven SRAM inputs, about 10,000 um2 or 0.6% of cell area, and repair hold into the SRAMs with a 0.1 ns margin. The rest of the 2% hold-buffer budget serves scan shift and the ports.
 
 Power grid
 ~~~~~~~~~~

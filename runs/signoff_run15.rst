@@ -1,7 +1,7 @@
 Whole sign-off, run15
 =====================
 
-Run15 was the first layout to route clean with the fitted wire estimates (+0.060 ns extracted setup slack in the flow's own report), so we ran ``signoff run signoff/fdl.toml -D layout=build/run15/final`` whole, in modes func and shift at the slow, typical and fast corners. It took 44 minutes, most of it in DRC.
+Run15 was the first layout to route clean with the fitted wire estimates (+0.060 ns extracted setup slack in the flow's own report), so ``signoff run signoff/fdl.toml -D layout=build/run15/final`` was run whole, in modes func and shift at the slow, typical and fast corners. It took 44 minutes, most of it in DRC.
 
 Result: SIGNOFF FAIL, 28 checks passed, electrical and record failed.
 

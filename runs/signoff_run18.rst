@@ -1,7 +1,7 @@
 Whole sign-off, run18
 =====================
 
-Run18 carries the fixes that the whole sign-off of run15 called for (port buffers, slew repair after every setup repair, the routed repair stage) and the SRAM clock lead of 0.4 ns. We ran ``signoff run signoff/fdl.toml -D layout=build/run18/final --record`` whole, in modes func and shift at the slow, typical and fast corners. It took 47 minutes, and DRC ran for 46 of them beside the other checks.
+Run18 carries the fixes that the whole sign-off of run15 called for (port buffers, slew repair after every setup repair, the routed repair stage) and the SRAM clock lead of 0.4 ns. The run was ``signoff run signoff/fdl.toml -D layout=build/run18/final --record`` whole, in modes func and shift at the slow, typical and fast corners. It took 47 minutes, and DRC ran for 46 of them beside the other checks.
 
 Result: SIGNOFF FAIL, 28 checks passed, electrical failed. signoff/pending did not exist when the run started. Every failing item is listed there now, so the same layout would end SIGNOFF OPEN, which was not run.
 
