@@ -54,27 +54,27 @@ First review
      - Back-to-back SRAM rows put the macros' Metal2 0.05 um apart against 0.21 um, and abutted macros left 0.12 um Metal1 gaps.
      - medium
      - One blocked site row (3.78 um) between back-to-back rows and a gap between the macros of a row.
-     - DRC of the GDS in the whole sign-off runs run15, run18 and the clean rebuild of e60377b (no marker). The floorplan check holds the gaps on every placement.
+     - DRC of the GDS in the whole sign-off runs run15, run18, the clean rebuild of e60377b and the release build of 6b30b87, both revisions (no marker). The floorplan check holds the gaps on every placement and on the ECO revision's routed layout.
    * - R9
      - Hold into the SRAMs binds at both corners, and the clock lead does not cover it at the fast corner.
      - medium
      - One delay cell budgeted on each driven SRAM input, and hold repair into the SRAMs with a 0.1 ns margin.
-     - Hold at both corners after the tree, after routing and at sign-off (clean rebuild of e60377b: +0.133 ns in every mode and corner), hold cells 0.76% of cell area.
+     - Hold at both corners after the tree, after routing and at sign-off. Release build of 6b30b87: +0.099 ns at 40 ps in every mode and corner with hold cells at 1.08% of cell area, and +0.094 ns at 60 ps in the ECO revision with 1.18%.
    * - R10
      - Metal5 straps over the pin band alone left VDDARRAY! open.
      - high
      - Metal5 strap pairs over the full macro height.
-     - Sign-off grid and ir checks on run15, run18 and the clean rebuild of e60377b (pass).
+     - Sign-off grid and ir checks on run15, run18, the clean rebuild of e60377b and the release build of 6b30b87, both revisions (pass).
    * - R11
      - The block took the whole IR limit, while the drops of the levels add.
      - medium
      - The grid is sized for 2% from the chip's TopMetal2 feed points, against the 3% limit.
-     - Sign-off ir with feed points on every TopMetal1 strap at a 200 um TopMetal2 pitch: 0.12% (1.48 mV) on run15, 0.101% (1.21 mV) on the clean rebuild of e60377b.
+     - Sign-off ir with feed points on every TopMetal1 strap at a 200 um TopMetal2 pitch: 0.12% (1.48 mV) on run15, 0.101% (1.21 mV) on the clean rebuild of e60377b, 0.118% (1.41 mV) on the release build of 6b30b87.
    * - R12
      - Band B's west edge carried about 1,090 signals against about 1,150 usable tracks.
      - medium
      - Partials move to the combiner in three beats of 192 bits a group.
-     - The band-mouth table of every global route (``runs/global_route_overflow.rst``): band B's Metal3 mouth at 82 to 90%, Metal5 at 70 to 80% (82% and 80% on the clean rebuild of e60377b). Band C's mouth is the fullest, at 98% on Metal3 and 102% on Metal5 of the tracks left after the layer adjustment on the clean rebuild (119% and 106% on run18), and it routes clean.
+     - The band-mouth table of every global route (``runs/global_route_overflow.rst``): band B's Metal3 mouth at 82 to 90%, Metal5 at 70 to 80% (82% and 80% on the clean rebuild of e60377b). Band C's mouth is the fullest, at 98% on Metal3 and 102% on Metal5 of the tracks left after the layer adjustment on the clean rebuild (119% and 106% on run18), and it routes clean, as does every layout since, the release build of 6b30b87 included (0 router violations, 423 gcell edges over the adjusted capacity and none short of real tracks).
 
 Second review
 -------------

@@ -51,9 +51,9 @@ Together the five rows take 51 + 2 x 103 = 257 placement rows and leave 245 for 
 Bands
 -----
 
-Each band must hold its logic and carry the wires of the SRAM pins that face it. We derive both needs from the netlist.
+Each band must hold its logic and carry the wires of the SRAM pins that face it. Both needs are derived from the netlist.
 
-The logic of a band is found by its registers (group 0 in band A, group 1 in band B, the read capture registers of history 4 and 5 in band C) and the fan-in cone of each register back to the next register. The cone's cell area is scaled by the same growth factor as the core. The wires of a band are the signal nets on the pins that face it, ties left out, and each must run west to the spine on Metal3 or Metal5. We count a 0.42 um track on each and let the router have 40% of them.
+The logic of a band is found by its registers (group 0 in band A, group 1 in band B, the read capture registers of history 4 and 5 in band C) and the fan-in cone of each register back to the next register. The cone's cell area is scaled by the same growth factor as the core. The wires of a band are the signal nets on the pins that face it, ties left out, and each must run west to the spine on Metal3 or Metal5. Each counts a 0.42 um track, and the router is given 40% of them.
 
 =====  ================  ====================  ================  ========  ===========
 Band   Placed area       Facing nets           Height for wires  Rows      Height (um)
@@ -107,7 +107,7 @@ TopMetal1                 vertical    4.0          100.8         core straps and
 
 The rails reach TopMetal1 through via stacks at every crossing. A stack passes through Metal5, so each Metal5 core strap is centred on a rail of its own net (VDD at odd row edges, VSS at even ones), and no stack crosses a strap of the other net. The Metal5 straps form a grid of their own, because pdngen gives up on the rails near them when they share the rails' grid. Over each SRAM, the Metal5 pairs cross the Metal4 pins VDD! (up to 38.8 um) and VDDARRAY! (from 45.5 um) on one net and VSS! on the other, and VDDARRAY! joins VDD. TopMetal2 carries nothing of the block.
 
-The grid is sized for a static drop of 2% (24 mV at 1.2 V) from feed points where the chip's TopMetal2 straps cross our TopMetal1 straps. We assume a feed pitch of 200 um along each TopMetal1 strap, as the integration notes state, and a supply current of 200 mA. That allows one access per cycle in each SRAM (about 80 pJ, 10 mW each at 128 MHz) and twice the 55 mW that a vectorless estimate of the placed logic gives.
+The grid is sized for a static drop of 2% (24 mV at 1.2 V) from feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The sizing assumes a feed pitch of 200 um along each TopMetal1 strap, as the integration notes state, and a supply current of 200 mA. That allows one access per cycle in each SRAM (about 80 pJ, 10 mW each at 128 MHz) and twice the 55 mW that a vectorless estimate of the placed logic gives.
 
 * A TopMetal1 strap collects the current of a 100.8 um strip, 4.4 uA per um of length. Between feed points 200 um apart its drop is i R L^2 / 8 = 4.4 uA x 5.3 mOhm x 200^2 / 8 = 0.12 mV.
 * A rail is fed every 100.8 um and carries 0.17 uA per um, so its drop is 0.17 uA x 0.31 Ohm x 100.8^2 / 8 = 0.07 mV.
@@ -151,7 +151,7 @@ C      31,779 um2      19.1%        98 of 98
 spine  651,475 um2     42.8%
 =====  ==============  ===========  ========================
 
-Utilization at placement is 4 points under the target, since the clock tree and hold repair are still to come. We hold the placed design to 66% +/- 5 points for that reason.
+Utilization at placement is 4 points under the target, since the clock tree and hold repair are still to come. The placed design is held to 66% +/- 5 points for that reason.
 
 Clock tree
 ----------
@@ -174,7 +174,7 @@ The distance alone sets 0.67 ns. The sum counts no overlap between the repeaters
 
 The tree is built by the tree builder of sg13g2_buf_8 and buf_16 alone, so that no weak cell sits above the leaves, with repeaters placed by the wire's own delay, leaves of at most 8 sinks and a slew aim of 0.2 ns at the registers. The SRAM gates are not left to the builder, which balances them with the registers and ignores their lead. Each hangs on one of two sg13g2_buf_16 roots by the clk pin (one for the west SRAMs, one for the east) through a tap, and its wire runs up the spine, west of the macro rows, with a buf_16 every 800 um. Delay cells in front of each gate bring the SRAM 0.45 ns ahead of the registers around it, on estimated wires in the tree stage and again on extracted wires in the routed repair.
 
-The routed layout reaches the registers of clk 1.69 to 2.02 ns after the pin at the slow corner, about 45% over the floor with its gate and levels, and those of hclk at 0.46 to 0.47 ns. The attempts to come nearer and their figures are in runs/clock_tree.rst. The insertion delays that the chip's clock owner needs are in the Integration notes.
+The routed layout of the release run (commit 6b30b87) reaches the registers of clk 1.68 to 2.13 ns after the pin at the slow corner, about 54% over the floor with its gate and levels, and those of hclk at 0.47 ns. The aim of 20% over the floor is missed. The attempts to come nearer and their figures are in runs/clock_tree.rst. The insertion delays that the chip's clock owner needs are in the Integration notes.
 
 Running and checking
 --------------------

@@ -34,15 +34,15 @@ both, shift   40 ns        Mode shift, test_mode = 1. scan_en is timed as an inp
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The block's tree adds the delays below to its clock pins, from the pin to the clock pin of each register and SRAM, as the mean of early and late arrival (``make clock-report``, run28, extracted). The chip's tree must allow for them at the solver's registers that talk to the block. Port registers are those that take an input or drive an output of the same clock, and their spread is the skew that the port budgets see. In shift every clk register is a port register, through scan_en.
+The block's tree adds the delays below to its clock pins, from the pin to the clock pin of each register and SRAM, as the mean of early and late arrival (``make clock-report`` in the release run of commit 6b30b87, extracted, base revision; the ECO revision leaves the tree unchanged). The chip's tree must allow for them at the solver's registers that talk to the block. Port registers are those that take an input or drive an output of the same clock, and their spread is the skew that the port budgets see. In shift every clk register is a port register, through scan_en.
 
 =====  ======  ===============  =================  =====================  ==========================
 Clock  Corner  Registers (ns)   SRAMs (ns)         Port registers, func   Port registers, shift
 =====  ======  ===============  =================  =====================  ==========================
-clk    slow    1.694 to 2.015   1.386 to 1.595     871, spread 0.194      8,741, spread 0.321
-clk    fast    0.758 to 0.972   0.637 to 0.677     871, spread 0.070      8,741, spread 0.214
-hclk   slow    0.464 to 0.470   none               89, spread 0.006       89, spread 0.006
-hclk   fast    0.198 to 0.203   none               89, spread 0.005       89, spread 0.005
+clk    slow    1.676 to 2.125   1.356 to 1.523     871, spread 0.126      8,741, spread 0.449
+clk    fast    0.738 to 1.049   0.603 to 0.662     871, spread 0.135      8,741, spread 0.311
+hclk   slow    0.466 to 0.472   none               89, spread 0.006       89, spread 0.006
+hclk   fast    0.199 to 0.203   none               89, spread 0.004       89, spread 0.004
 =====  ======  ===============  =================  =====================  ==========================
 
 Each SRAM is clocked about 0.45 ns ahead of the registers around it, which the read paths need.

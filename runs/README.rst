@@ -316,3 +316,23 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.87
      - `clock tree <clock_tree.rst>`_, `ECO revision <eco.rst>`_
+   * - release
+     - commit 6b30b87 from a fresh clone and an empty build folder, same layout as run30
+     - whole sign-off of fdl, release check
+     - +0.172 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - 423 / 0
+     - 0
+     - 2.87
+     - `release <signoff_release.rst>`_
+   * - release ECO
+     - the ECO revision on the release build's base, three rounds
+     - whole sign-off of fdl_eco, release check
+     - +0.111 (sign-off)
+     - 0
+     - +0.094 (sign-off, 60 ps)
+     - n/a
+     - 0
+     - 2.93 (routed)
+     - `release <signoff_release.rst>`_, `ECO revision <eco.rst>`_

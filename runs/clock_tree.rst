@@ -82,9 +82,9 @@ run26, present tree    2.733 to 2.968              0.39 to 1.24        0.107    
 run25, attempt 1       1.729 to 2.083              0.05 to 0.46 (CTS)  0.144           +0.023          +0.086
 run27, attempt 2       1.694 to 2.015              0.41 to 0.59        0.194           +0.230          +0.103
 run28, lead trim       1.694 to 2.015              0.32 to 0.43        0.194           +0.048          +0.103
-run30, lead 0.45       as run28 (same tree)        0.39 to 0.47        as run28        +0.173 (flow)   +0.099 (flow)
+run30 / release        1.676 to 2.125              0.39 to 0.47        0.126           +0.173 (flow)   +0.099 (flow)
 =====================  ==========================  ==================  ==============  ==============  =====================
 
 Setup and hold are sign-off's (``--only electrical,slack``) where not marked; run26's are the flow's report from before the flow was matched to sign-off. Port spread is the spread of clock arrival among the clk registers on port paths in mode func.
 
-The trim brings the leads down from up to 0.59 ns to at most 0.43 ns, and the SRAM read paths give back the margin that the longer leads had lent them (setup +0.230 to +0.048 ns). The latest register now sees 2.02 ns, 32% less than the present tree's 2.97 ns, through 8 to 9 levels of buf_8 and buf_16. That is 45% over the 1.4 ns floor with the gate and its fanout levels, not the 20% aimed at. The builder balances every branch to the deepest one, and its middle stages run at 0.27 to 0.36 ns on long wires (``clkbuf_3_4_0_clk`` 0.361 ns in run27), while the floor counts 0.13 ns for a fanout level. Three attempts and the settings above did not get nearer without giving up skew, so the tree of attempt 2 with the routed lead trim is kept. The SRAM leads are within 0.1 ns of the specification's 0.45 ns for all ten SRAMs (run30).
+The trim brings the leads down from up to 0.59 ns to at most 0.43 ns, and the SRAM read paths give back the margin that the longer leads had lent them (setup +0.230 to +0.048 ns). The latest register saw 2.02 ns in run28, 32% less than the present tree's 2.97 ns, through 8 to 9 levels of buf_8 and buf_16. That is 45% over the 1.4 ns floor with the gate and its fanout levels, not the 20% aimed at. In the release run, whose flow report equals run30's to the picosecond, the report reads 1.676 to 2.125 ns (54% over the floor) with the port registers' spread down from 0.194 to 0.126 ns. Between run28 and run30 only the SRAM lead and the routed repair's margins changed; the latest register (``gen_group[0].u_group.partial[25]``) moved by 0.11 ns, and the cause of that move was not traced. The builder balances every branch to the deepest one, and its middle stages run at 0.27 to 0.36 ns on long wires (``clkbuf_3_4_0_clk`` 0.361 ns in run27), while the floor counts 0.13 ns for a fanout level. Three attempts and the settings above did not get nearer without giving up skew, so the tree of attempt 2 with the routed lead trim is kept. The SRAM leads are within 0.1 ns of the specification's 0.45 ns for all ten SRAMs (run30).

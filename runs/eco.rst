@@ -56,6 +56,11 @@ Most added cells are hold cells in front of SRAM inputs, along the macros' pin e
 
 Clock slew stays at 0.476 ns slow at its worst pin, as in the base, the hold-cell share is 1.18%, all 16 chains shift, the four-state check of the netlist passes, and the floorplan and scan check passes 70 of 70 on the routed DEF.
 
+Release build
+-------------
+
+The release build of commit 6b30b87 ran the same three rounds on its own base, a fresh build of run30's layout. Its figures equal those of the table above to the picosecond, with the same 516 added and 170 resized instances. Its whole sign-off and the sign-off reports' lines are in ``signoff_release.rst``. Sign-off's slack on the ECO layout reads +0.111 ns setup and +0.094 ns hold at 60 ps, where the flow's final report read +0.112 and +0.094 ns.
+
 What the configuration cannot hold
 ----------------------------------
 

@@ -3,16 +3,34 @@ fdl,bench_activity_from_ns,1.10934e+06
 fdl,bench_activity_to_ns,3.70563e+06
 fdl,bench_latency_cycles,17
 fdl,bench_step_cycles,520
-fdl,cell_area_um2,1.41682e+06
+fdl,cell_area_um2,1.42602e+06
 fdl,core_area_um2,4.50496e+06
 fdl,die_area_um2,4.57023e+06
-fdl,excepted_endpoints,312
-fdl,exceptions,17
-fdl,hold_slack_ns,0.133
-fdl,max_delays_ns,27.8125
+fdl,excepted_endpoints,26916
+fdl,exceptions,18
+fdl,hold_slack_ns,0.098597
+fdl,max_delays_ns,67.8125
 fdl,period_ns,7.8125
-fdl,power_mw,91.7321
-fdl,setup_slack_ns,0.236532
+fdl,power_mw,99.6535
+fdl,setup_slack_ns,0.172252
 fdl,synth_cells,81293
-fdl,timed_endpoints,37300
-fdl,wire_length_um,5.281e+06
+fdl,timed_endpoints,46982
+fdl,wire_length_um,5.34062e+06
+fdl_eco,bench_activity_from_ns,1.10934e+06
+fdl_eco,bench_activity_to_ns,3.70563e+06
+fdl_eco,bench_latency_cycles,17
+fdl_eco,bench_step_cycles,520
+fdl_eco,cell_area_um2,1.43036e+06
+fdl_eco,core_area_um2,4.50496e+06
+fdl_eco,die_area_um2,4.57023e+06
+fdl_eco,eco_changed_pct,0.747614
+fdl_eco,excepted_endpoints,26916
+fdl_eco,exceptions,18
+fdl_eco,hold_slack_ns,0.094345
+fdl_eco,max_delays_ns,67.8125
+fdl_eco,period_ns,7.8125
+fdl_eco,power_mw,99.6476
+fdl_eco,setup_slack_ns,0.110775
+fdl_eco,synth_cells,81293
+fdl_eco,timed_endpoints,46982
+fdl_eco,wire_length_um,5.31948e+06
