@@ -4,37 +4,62 @@
 
 ![Routed layout of fdl](doc/layout.png)
 
-The picture is the routed layout of the clean rebuild at commit e60377b, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement.
+The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement. The ECO revision looks the same at this scale.
 
 ## Status
 
-**Signed off.** `make signoff` on a clean checkout of commit e60377b rebuilt the block from synthesis to GDS, passed the project's own checks and ended SIGNOFF PASS, with all 29 sign-off checks passed in modes func and shift at the slow, typical and fast corners. That run wrote its figures to `runs/signoff.csv` (`--record`), so its record check compared nothing. Against the figures recorded from the same layout before it, only power moved, by 0.6%. The RTL is frozen (see below). The hold and transition ECO revision is not started. `runs/` has the table of runs and their records, and `runs/signoff_clean_rebuild.rst` the report lines of the last whole sign-off.
+**Release 1.0 is commit 6b30b87.** Both revisions are signed off from one clean checkout of that commit:
 
-Figures are from `make signoff` on a clean checkout of commit e60377b unless the source says otherwise.
+- `make signoff` rebuilt `fdl` and its ECO revision `fdl_eco` from synthesis to GDS, built the hand-off views of both, passed the project's own checks on both layouts and both equivalence proofs, and ended SIGNOFF PASS for `fdl` (29 checks) and for `fdl_eco` (30 checks), recording the figures of both in `runs/signoff.csv`.
+- `signoff run --release` then passed on each revision against that record.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | bench, RTL and gate netlists |
-| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | bench, RTL and gate netlists |
-| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.237 ns (func, slow) | sign-off slack |
-| Hold WNS, every mode and corner, 40 ps | >= 0 | +0.133 ns | sign-off slack |
-| Data-net transition | 1.2 ns | no pin over | sign-off electrical |
-| Clock-net transition (own check, every tree pin) | 0.5 ns | 0.399 ns slow, 0.164 ns fast | `make check-clock-slew` |
-| Hold buffers | < 2% of cell area | 0.76% | `make check-hold-buffers` |
-| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.101% | sign-off ir |
-| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.8% routed | floorplan log and sign-off placement |
-| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | sign-off routing, antenna, lvs, drc |
-| Scan chains (own shift simulation of the routed netlist) | 16 chains, every flop | 16 chains, 8,830 flops | `make scan-shift` |
-| Power on the steady workload | none | 91.7 mW | sign-off power |
-| Equivalence of the synthesized and routed netlists to the RTL | proof | proved | `make equiv` in CI, commit cf98c5a |
-| Coverage (lines, branches) | 90% | pass | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | sign-off mutants |
+The release build ran from a fresh clone with an empty build folder. Its first `make signoff` built and checked everything, and both sign-off runs stopped at once because the release flag and the record flag were given together, which the command refuses. `make signoff` was then run again in the same build, with no stage redone, and ends as above. `runs/signoff_release.rst` has the report lines of all four sign-off runs. Commits after 6b30b87 change records and documents only.
 
-Sign-off's own timing is flat timing here, because the block is one level.
+The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration.
+
+Figures are from the release build of commit 6b30b87: the sign-off runs, the flow's reports and the project's checks in that build.
+
+| Target | Limit | fdl | fdl_eco | Source |
+|---|---|---|---|---|
+| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | 520 | sign-off bench, RTL and gate netlists |
+| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | sign-off bench, RTL and gate netlists |
+| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | sign-off slack |
+| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | sign-off slack |
+| Data-net transition | 1.2 ns (fdl), 0.8 ns (fdl_eco) | 1.075 ns worst | 0.680 ns worst | sign-off electrical; `make eco-check` for 0.8 ns |
+| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | `make check-clock-slew`, `make eco-check` |
+| Hold cells | < 2% of cell area | 1.08% | 1.18% | `make check-hold-buffers`, `make eco-check` |
+| Instances added, resized or moved by the ECO | 3% of the base's 101,523 | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | `make eco-changes`, sign-off goal `eco_changed_pct` |
+| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | sign-off goal `die_area_um2` |
+| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | sign-off ir |
+| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | floorplan log, sign-off placement |
+| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
+| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | `make scan-shift`, `make eco-check` |
+| Equivalence of the routed netlist to the RTL | proof | proved | proved | `make equiv` (team tool), sign-off equiv |
+| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | `make clock-report` |
+| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | routed repair report |
+| Power on the steady workload (typical corner) | none | 99.7 mW | 99.6 mW | sign-off power |
+| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | sign-off mutants |
+| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | `make bench-groups` in CI |
+
+Sign-off's own timing is flat timing here, because the block is one level. The worst paths of the base are in `runs/release_fdl_worst_setup.rpt` and `runs/release_fdl_worst_hold.rpt`, those of the ECO revision in `runs/release_fdl_eco_worst_setup.rpt` and `runs/release_fdl_eco_worst_hold.rpt`.
+
+### Open and not checked
+
+- The clk tree reaches its registers 54% over the floor that the die's size, the MAC group's clock gate and four fanout levels set, against an aim of 20%. Three attempts are recorded in `runs/clock_tree.rst`, and the best is kept. It is 28% shorter than the tree it replaced.
+- The worst clock-net transition is 0.477 ns against 0.5 ns, at one leaf buffer behind a MAC group's clock gate.
+- The ECO revision's 60 ps hold uncertainty and 0.8 ns data transition are in its constraints, which sign-off's slack and electrical checks time against. The locked limits hold 40 ps and 1.2 ns, and a sign-off configuration cannot tighten them, so sign-off's own constraint check compares the ECO's constraints with the locked bars only. `make eco-check` fails on a data transition over 0.8 ns.
+- DRC did not check density. The release runs also left out the kit's extra DRC rules, as the command does for a release over 10,000 cells; the record runs of the same layouts ran them and passed. The block carries no metal fill and leaves density to the chip (`doc/integration.rst`).
+- The SRAMs are black boxes in DRC and LVS.
+- Sign-off's RTL check rests 1,397 of 29,515 compare points (the MAC lanes' partial sums) on 20,000 random cycles, not on a proof. The equivalence tool proves both routed netlists equal to the RTL in full.
+- The router's checker skips some LEF58_ENCLOSURE rules, and held the clock nets that carry a non-default rule to the LEF's spacing, not to that rule's.
+- Two mutants survive: the MAC group clock-gate enable held on, and the bridge's host_valid left without reset. Neither shows at the ports. The first changes power alone, and the second leads to an outcome that the Interface document allows. The bridge's own assertion catches the second in the RTL bench, but the sign-off command simulates mutants without assertions (`tb/README.rst`).
+- Power is computed at the typical corner from activity without cell delays, so glitch power is left out.
+- The timing models of both revisions are abstracts at the slow and fast corners, without crosstalk.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 6ef1bf0, its last change. From then on an RTL change needs a reason from a report, a review or a failing test. The outline that 66% utilization at 5:4 gives for the frozen netlist:
+The RTL is frozen as of commit 6ef1bf0, its last change. The outline that 66% utilization at 5:4 gives for the frozen netlist is the flow's setting and the specification's outline goal:
 
 | Item | Value |
 |---|---|
@@ -51,19 +76,22 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, and equivalence of the routed netlist |
-| `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the flow stage by stage; each stage saves a database in `build/pnr` |
-| `make signoff` | rebuilds everything, runs the project's own checks and the whole sign-off, and records the sign-off figures in `runs/signoff.csv` |
+| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, and equivalence of the synthesized, routed and ECO netlists |
+| `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
+| `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
+| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of both revisions |
+| `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
+| `make signoff` | rebuilds both revisions, runs the project's own checks, both equivalence proofs and the whole sign-off of `fdl` and `fdl_eco`, and records their figures in `runs/signoff.csv` |
 | `make bench` | the testbench through the sign-off command |
 
-`build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
+A release is checked with `signoff run signoff/fdl.toml --release` and `signoff run signoff/fdl_eco.toml --release -D layout=build/eco/final -D base=build/pnr/final` after `make signoff`, because the release flag compares with the record and cannot write it. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
 
 ## Documents
 
 - `doc/specification.rst`: the function, schedule, memories, clocking, resets and the physical plan.
 - `doc/interface.rst`: ports, link framing, register map and every race outcome.
-- `doc/floorplan.rst`: outline, macro rows, bands, grid and pins, with their derivation.
-- `doc/integration.rst`: clocks, resets, power feed and hand-off views for the chip.
+- `doc/floorplan.rst`: outline, macro rows, bands, grid, pins and clock tree, with their derivation.
+- `doc/integration.rst`: the two revisions, clocks and insertion delays, resets, power feed, test and hand-off views for the chip.
 - `doc/design_review.rst`: review findings and the test or run covering each.
-- `runs/`: the table of layout runs and the records of the runs that decided something.
+- `runs/`: the table of layout runs and the records of the runs that decided something, the release among them.
 - `tb/README.rst`: the testbench runs and checks. `model/README.rst`: the reference model.
