@@ -7,15 +7,17 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
+include eco/rev2/rev2.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/fdl.toml
 ECO_CONFIG ?= signoff/fdl_eco.toml
+REV2_CONFIG ?= signoff/fdl_rev2.toml
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: all bench early signoff ci model scan-shift xcheck
+.PHONY: all bench early signoff release-check ci model scan-shift xcheck
 
-all: finish views
+all: finish views rev2-views
 
 # SIMULATION AND SIGN-OFF
 model:
@@ -34,17 +36,32 @@ scan-shift: $(PNR_DIR)/final.odb
 xcheck:
 	tools/xcheck.sh . build/xcheck
 
-# The whole sign-off of both revisions, on a clean build of every stage, with the project's own checks
-# and the equivalence proofs of both routed netlists. Both sign-off runs go ahead, and the target fails
-# if either fails.
+# The whole sign-off of the three levels, on a clean build of every stage, with the project's own checks
+# and the equivalence proofs of the three routed netlists. The three sign-off runs go side by side, and
+# the target fails if any fails.
 signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers check-topmetal2 clock-report \
-        scan-shift xcheck eco eco-check
+        scan-shift xcheck eco eco-check rev2-views rev2-picture rev2-check
 	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_DIR=build/synth/equiv_routed
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=build/synth/equiv_eco
+	$(MAKE) rev2-equiv
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final $(SIGNOFF_FLAGS) > build/signoff/fdl.log 2>&1 & fdl=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final $(SIGNOFF_FLAGS) \
+	    > build/signoff/fdl_eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final $(SIGNOFF_FLAGS) \
+	    > build/signoff/fdl_rev2.log 2>&1 & rev2=$$!; \
+	status=0; wait $$fdl || status=1; wait $$eco || status=1; wait $$rev2 || status=1; \
+	tail -n 3 build/signoff/fdl.log build/signoff/fdl_eco.log build/signoff/fdl_rev2.log; exit $$status
+
+# The release bars on what the last sign-off built, one level after another. A release run records nothing.
+release-check:
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final --release --out build/signoff/release_fdl || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final --release \
+	    --out build/signoff/release_fdl_eco || status=1; \
+	$(SIGNOFF) run $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final --release \
+	    --out build/signoff/release_fdl_rev2 || status=1; \
 	exit $$status
 
 ci:

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Every landing: model self-checks, bench and mutants, the bench at the other group counts, the flow
 # at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the
-# routed layout's own reports, the ECO stage on it with its reports, and equivalence of the
-# synthesized, the routed and the ECO netlist.
+# routed layout's own reports, the ECO stage on it with its reports, revision 2's model, bench and
+# ECO stage on the ECO layout with its reports, and equivalence of the synthesized, the routed, the
+# ECO and revision 2's netlist.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -54,6 +55,21 @@ make $ECO_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 step "ECO layout reports and instance share"
 make eco-check-reports eco-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 
+# REVISION 2
+REV2_DIR=build/rev2/layout
+step "revision 2: patched model self-checks"
+make rev2-model
+
+step "revision 2 sign-off: lock, design, bench (patched RTL and bench)"
+make rev2-src
+$SIGNOFF run signoff/fdl_rev2.toml --only lock,design,bench --out build/signoff/ci-rev2-bench
+
+step "revision 2: ECO stage on the ECO layout"
+make $REV2_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+
+step "revision 2: layout reports and instance share"
+make rev2-check-reports rev2-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+
 # EQUIVALENCE
 step "equivalence of the synthesized netlist"
 if ! make equiv; then
@@ -74,6 +90,13 @@ if ! make equiv EQUIV_NETLIST=$ECO_DIR/final.v EQUIV_DIR=build/synth/equiv_eco; 
     grep -q '^equiv_eco ' signoff/pending || exit 1
     echo "equivalence of the ECO netlist failed, a miss listed in signoff/pending"
     listed+=(equiv_eco)
+fi
+
+step "equivalence of revision 2's netlist with the patched RTL"
+if ! make rev2-equiv PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR; then
+    grep -q '^equiv_rev2 ' signoff/pending || exit 1
+    echo "equivalence of revision 2's netlist failed, a miss listed in signoff/pending"
+    listed+=(equiv_rev2)
 fi
 
 echo
