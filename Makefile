@@ -17,7 +17,7 @@ SIGNOFF_FLAGS ?= --record
 
 .PHONY: all bench early signoff release-check ci model scan-shift xcheck
 
-all: finish views rev2-views
+all: finish views
 
 # SIMULATION AND SIGN-OFF
 model:

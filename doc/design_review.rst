@@ -54,17 +54,17 @@ First review
      - Back-to-back SRAM rows put the macros' Metal2 0.05 um apart against 0.21 um, and abutted macros left 0.12 um Metal1 gaps.
      - medium
      - One blocked site row (3.78 um) between back-to-back rows and a gap between the macros of a row.
-     - DRC of the GDS in the whole sign-off runs run15, run18, the clean rebuild of e60377b and the release build of 6b30b87, both revisions (no marker). The floorplan check holds the gaps on every placement and on the ECO revision's routed layout.
+     - DRC of the GDS in the whole sign-off runs run15, run18, the clean rebuild of e60377b and the release build of 6b30b87, fdl and fdl_eco (no marker). The floorplan check holds the gaps on every placement and on the routed layout of fdl_eco.
    * - R9
      - Hold into the SRAMs binds at both corners, and the clock lead does not cover it at the fast corner.
      - medium
      - One delay cell budgeted on each driven SRAM input, and hold repair into the SRAMs with a 0.1 ns margin.
-     - Hold at both corners after the tree, after routing and at sign-off. Release build of 6b30b87: +0.099 ns at 40 ps in every mode and corner with hold cells at 1.08% of cell area, and +0.094 ns at 60 ps in the ECO revision with 1.18%.
+     - Hold at both corners after the tree, after routing and at sign-off. Release build of 6b30b87: +0.099 ns at 40 ps in every mode and corner with hold cells at 1.08% of cell area, and +0.094 ns at 60 ps in fdl_eco with 1.18%.
    * - R10
      - Metal5 straps over the pin band alone left VDDARRAY! open.
      - high
      - Metal5 strap pairs over the full macro height.
-     - Sign-off grid and ir checks on run15, run18, the clean rebuild of e60377b and the release build of 6b30b87, both revisions (pass).
+     - Sign-off grid and ir checks on run15, run18, the clean rebuild of e60377b and the release build of 6b30b87, fdl and fdl_eco (pass).
    * - R11
      - The block took the whole IR limit, while the drops of the levels add.
      - medium
@@ -103,3 +103,43 @@ Second review
      - medium
      - A stop completes a step whose beat 3 was accepted, and otherwise drops held beats at once. RUNNING falls only then, and sol_in_ready stays low until the next run start.
      - Bench run ``test=stop``.
+
+Revision 2
+----------
+
+The plan of revision 2 (level fdl_rev2, the DROPS count) was reviewed in the same way. The last column names the check or run that covers each finding, and the results are recorded with the runs of revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The frozen table of fdl_eco keeps logic and clock_tree, and no functional change can pass it. Sign-off's clock_tree item compares the tree's cells, places and sinks, so new registers on existing leaves fail it. The logic item allows only sizes, buffers and swaps, so the counter and the new decode fail it.
+     - high
+     - fdl_rev2 keeps ports, placement, clock_tree, pins, pin_order and outline. It excepts the new registers (``u_core_regs.drops*``) from clock_tree, with the reason, and leaves logic out, because equivalence with the patched RTL proves the function. Since placement is kept, the repair may resize cells of fdl_eco only where they stand.
+     - The frozen check in the sign-off of fdl_rev2, and the list of instances that the ECO changed (``changes.rpt`` of ``make rev2-changes``), recorded with the runs of revision 2.
+   * - R14
+     - With fdl_eco's design file and synthesized netlist, the sign-off rtl and equiv checks would compare the revision's netlist with the unpatched RTL, which differs in ID and at offset 0x0028. The gate-level bench would expect ERROR at 0x0028 and revision 0x01. Leaving out the common settings would also drop the crossing list and the scan hold (scan_en and test_mode at 0) that equivalence needs.
+     - high
+     - fdl_rev2 has a design file of its own (``eco/rev2/design.json``) that names the patched RTL and bench. Its synthesized netlist is a fresh synthesis of the patched RTL, and it includes the same files as fdl_eco (locked limits, feeds and common settings).
+     - The whole sign-off of fdl_rev2 (``signoff/fdl_rev2.toml``).
+   * - R15
+     - The change as first stated said that a write to DROPS gets OKAY, as for STEPS. That contradicts itself, because a write to STEPS gets ERROR.
+     - medium
+     - A write to DROPS gets ERROR and changes nothing.
+     - Bench run ``test=registers`` of the patched bench, in which a write to DROPS must get ERROR and leave the count unchanged.
+   * - R16
+     - A DROPS register on a leaf behind the clock gate of a MAC group would lose counts. The clock of a group runs only during the bulk, the partial beats and the drain, but beats are also accepted while the array waits for beat 3.
+     - medium
+     - The new registers hang only on leaves of the ungated clk tree, at most 8 sinks a leaf. Every leaf that clocks u_core_regs already has 8 sinks and the tree keeps its buffers, so each register takes the nearest ungated leaf with a sink to spare, 300 to 730 um away.
+     - Malformed steps sent while the array waits for beat 3, and counted, in the patched bench on the RTL and on the revision's netlist (sign-off's gate-level simulation). The patch step takes only a leaf that reaches the clk pin through buffers alone and has fewer than 8 sinks, and its report lists each register's leaf.
+   * - R17
+     - The nearest chain to the new registers could be chain 15, which holds hclk. The core registers sit near the bridge and the AHB slave, where chain 15 runs. A clk flop on it fails the floorplan check's rule of one clock a chain, and the chain would shift across two asynchronous clocks.
+     - medium
+     - The new registers join the nearest of chains 0 to 14.
+     - The floorplan and scan check, and the scan shift simulation, of the revision's routed netlist.

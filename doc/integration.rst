@@ -6,18 +6,23 @@ The chip's network solver carries four copies of ``fdl``. Each is the same harde
 Revisions
 ---------
 
-The block is handed over in two revisions of one design. Both have the same RTL, netlist function, macros, pins, outline, power grid and clock tree.
+The block is handed over at three levels. fdl and fdl_eco are revision 1 and have the same RTL and function. fdl_rev2 is revision 2, a functional ECO of fdl_eco that adds the DROPS register (Interface document, section Revisions). All three have the same macros, pins, outline, power grid and clock-tree buffers.
 
-===========  ====================================================================================
-Revision     Use
-===========  ====================================================================================
-fdl          the base: hold uncertainty 40 ps, data-net transition 1.2 ns
-fdl_eco      the ECO revision on the base's routed database: hold uncertainty 60 ps at both corners
-             and data-net transition 0.8 ns, for the chip's full-chip variation figures and the
-             reliability review
-===========  ====================================================================================
+===========  ========  ==========  =========================================================================
+Level        Revision  ID          Use
+===========  ========  ==========  =========================================================================
+fdl          1         0x46440102  the base: hold uncertainty 40 ps, data-net transition 1.2 ns
+fdl_eco      1         0x46440102  the ECO on the base's routed database: hold uncertainty 60 ps at both
+                                   corners and data-net transition 0.8 ns, for the chip's full-chip
+                                   variation figures and the reliability review
+fdl_rev2     2         0x46440202  fdl_eco with DROPS at 0x0028, under fdl_eco's 60 ps and 0.8 ns
+===========  ========  ==========  =========================================================================
 
-The chip should use fdl_eco. It differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``. The figures of both revisions, and the commit and run that made them, are in the README and runs/eco.rst.
+The ID values are those at GROUPS = 2, and software tells the revisions apart by bits [15:8] without the core.
+
+The chip should use fdl_rev2 once it is signed off, and fdl_eco until then. fdl_eco differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``.
+
+fdl_rev2 adds 16 count registers and 150 logic cells beside the core registers, the ingress and the AHB decode, with their repair buffers and hold cells, and keeps every start cell in its place. The count registers hang on existing leaves of the ``clk`` tree, so the tree's buffers and the insertion delays below stay as they are. Its change list is ``changes.rpt`` in ``build/rev2/layout`` (``make rev2-changes``): 202 instances added and 5 resized in place, 0.20% of fdl_eco's 102,039, in run rev2-a. The equivalence tool proves its routed netlist equal to the patched RTL (``make rev2-equiv``), in CI and in ``make signoff``. runs/rev2.rst gives the change list's first lines and the equivalence result. The figures of every level, and the commit and run that made them, are in the README, runs/eco.rst and runs/rev2.rst.
 
 Clocks
 ------
@@ -72,7 +77,7 @@ Sixteen scan chains: chains 0 to 14 on ``clk``, chain 15 on ``hclk``. scan_en mu
 Hand-off views
 --------------
 
-``make views`` builds, from a clean checkout, the views below for each revision: the base's in ``build/pnr/`` and the ECO revision's in ``build/eco/``. Nothing built is committed.
+``make views`` builds, from a clean checkout, the views below for each level: the base's in ``build/pnr/``, the ECO revision's in ``build/eco/`` and revision 2's in ``build/rev2/layout/``. Nothing built is committed.
 
 ======================  ====================================================================
 View                    Content
@@ -86,7 +91,7 @@ final_slow.spef         parasitics at the slow corner (final_fast.spef at the fa
 final.sdc               constraints of mode func (final_shift.sdc those of mode shift)
 ======================  ====================================================================
 
-The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output. The ECO revision's models are written from the same constraints as the base's, since a model carries no clock uncertainty, and its SDC files hold its 60 ps and 0.8 ns.
+The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output. The models of fdl_eco and fdl_rev2 are written from the same constraints as the base's, since a model carries no clock uncertainty, and their SDC files hold the 60 ps and 0.8 ns.
 
 Models behind the figures
 -------------------------

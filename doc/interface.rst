@@ -1,7 +1,7 @@
 Interface
 =========
 
-The unit has three interfaces: the solver ingress and egress links on the core clock ``clk``, the AHB-Lite slave on the fabric clock ``hclk``, and the test ports. Outputs come from registers, apart from ``sol_out_data``, which selects between two held beats and is zero while no beat is valid, and ``scan_out``, which is gated by ``scan_en``.
+The unit has three interfaces: the solver ingress and egress links on the core clock ``clk``, the AHB-Lite slave on the fabric clock ``hclk``, and the test ports. Outputs come from registers, apart from ``sol_out_data``, which selects between two held beats and is zero while no beat is valid, and ``scan_out``, which is gated by ``scan_en``. The two revisions of the unit differ only in the register map, as given under Revisions.
 
 Ports
 -----
@@ -77,7 +77,7 @@ The unit counts beats. A step is malformed when ``sol_in_last`` is high on beat 
 * ``sol_in_last`` high on beat 0, 1 or 2: that beat is accepted and dropped together with the earlier beats of the step, STATUS.FRAME_ERR is set, and the next beat is beat 0.
 * ``sol_in_last`` low on beat 3: the beat is accepted under the rules for beat 3 and dropped with beats 0 to 2, STATUS.FRAME_ERR is set, and the next beat is beat 0.
 
-A dropped step writes no history, returns no currents and does not advance the step count. The array keeps the bulk it has finished, so the next well-formed step is computed as if the dropped one had never been sent.
+A dropped step writes no history, returns no currents and does not advance the step count. In revision 2 it adds one to DROPS. The array keeps the bulk it has finished, so the next well-formed step is computed as if the dropped one had never been sent.
 
 Solver egress
 -------------
@@ -114,7 +114,8 @@ Register map
 =========  ==========  ======  ==============  =====================================================
 Offset     Name        Access  Reset           Fields
 =========  ==========  ======  ==============  =====================================================
-0x0000     ID          RO      see fields      [31:16] 0x4644, [15:8] revision 0x01, [7:0] GROUPS
+0x0000     ID          RO      see fields      [31:16] 0x4644, [15:8] revision (0x01 in fdl and
+                                               fdl_eco, 0x02 in fdl_rev2), [7:0] GROUPS
 0x0004     CTRL        RW      0               [0] RUN
 0x0008     STATUS      RO/W1C  0               [0] CORE_READY, [1] RUNNING, [8] ACC_OVF,
                                                [9] SAT, [10] FRAME_ERR
@@ -125,13 +126,15 @@ Offset     Name        Access  Reset           Fields
 0x001C     TAU3        RW      2               as TAU0, conductor 3
 0x0020     TAU4        RW      2               as TAU0, conductor 4
 0x0024     TAU5        RW      2               as TAU0, conductor 5
+0x0028     DROPS       RO      0               [15:0] malformed steps dropped since the last run
+                                               start, revision 2 only
 0x8000     COEF        RW      not reset       coefficient window, below
 =========  ==========  ======  ==============  =====================================================
 
-Unused bits read as zero and are ignored on write. Any other offset gets ERROR.
+Unused bits read as zero and are ignored on write. Any other offset gets ERROR, and in revision 1 that includes 0x0028.
 
 CTRL.RUN
-  Writing 1 while the run is stopped starts a run: the ingress holding registers, the step count, both incident-wave banks and all six history memories are cleared, and the first bulk follows. Writing 1 while running changes nothing. Writing 0 while running requests a stop. Writing 0 while stopped changes nothing. A read returns the last value written since the core reset.
+  Writing 1 while the run is stopped starts a run: the ingress holding registers, the step count, both incident-wave banks and all six history memories are cleared, as is DROPS in revision 2, and the first bulk follows. Writing 1 while running changes nothing. Writing 0 while running requests a stop. Writing 0 while stopped changes nothing. A read returns the last value written since the core reset.
 
 STATUS
   CORE_READY is 1 when the core domain is out of reset and its half of the crossing is ready. After rst_n rises it returns about 19 ``clk`` cycles plus 3 ``hclk`` cycles later. It is read in the ``hclk`` domain without the core, like the rest of STATUS, from synchronized copies that lag the core by up to four ``hclk`` cycles. RUNNING is 1 from a run start until the stop has completed. ACC_OVF, SAT and FRAME_ERR are sticky. Writing 1 to one of them clears it. Writing STATUS needs the core.
@@ -145,6 +148,9 @@ SAT
 FRAME_ERR
   A malformed step was dropped.
 
+DROPS
+  Revision 2 only. Every event that sets FRAME_ERR adds one, whether FRAME_ERR is set already or not, and the count holds at 0xFFFF. Clearing FRAME_ERR leaves the count as it is. A run start and rst_n clear it, and hresetn does not.
+
 Accesses that need the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -157,6 +163,7 @@ CORE_READY is 0 when the transfer arrives               ERROR, nothing changes
 Core reset asserted while the transfer waits            ERROR, the write is applied once or not
                                                         at all
 Write to ID or STEPS                                    ERROR, nothing changes
+Write to DROPS (revision 2)                             ERROR, nothing changes
 Write to TAUj with a value outside 2 to 320             ERROR, nothing changes
 Write to TAUj while RUNNING                             ERROR, nothing changes
 Read of TAUj while RUNNING                              OKAY with the value
@@ -209,8 +216,9 @@ Resets
 =========  ===============  ==============================================================
 Reset      Minimum length   Clears
 =========  ===============  ==============================================================
-rst_n      16 clk cycles    run state, CTRL, STATUS flags, STEPS, TAU0 to TAU5 (to 2),
-           and 100 ns       ingress, egress, array pipeline, core half of the crossing
+rst_n      16 clk cycles    run state, CTRL, STATUS flags, STEPS, DROPS (revision 2),
+           and 100 ns       TAU0 to TAU5 (to 2), ingress, egress, array pipeline, core half
+                            of the crossing
 hresetn    4 hclk cycles    AHB slave, hclk half of the crossing
 =========  ===============  ==============================================================
 
@@ -235,3 +243,18 @@ test_mode  scan_en   Mode
 =========  ========  ===========================================================================
 
 In shift every SRAM's A_MEN is held low, so shift never writes a memory, and every clock gate is open. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``hclk`` domain. ``test_mode`` replaces the outputs of both reset synchronizers by the reset ports themselves.
+
+Revisions
+---------
+
+Revision 1 is built at two levels with the same function: ``fdl``, the base layout, and ``fdl_eco``, a hold and transition ECO of it. Revision 2, level ``fdl_rev2``, is a functional ECO of fdl_eco that adds DROPS. Ports, link timing, latency, step time, the other registers and the outcome of every other access are the same at every level.
+
+===========  ========  ================  =============================================
+Level        Revision  ID at GROUPS = 2  Registers
+===========  ========  ================  =============================================
+fdl          1         0x46440102        ID, CTRL, STATUS, STEPS, TAU0 to TAU5, COEF
+fdl_eco      1         0x46440102        as fdl
+fdl_rev2     2         0x46440202        as fdl, and DROPS at 0x0028
+===========  ========  ================  =============================================
+
+A read of ID does not need the core, so software can tell the revisions apart while the core is in reset.

@@ -145,7 +145,7 @@ The two functional clocks are asynchronous. Modes are ``func`` (test_mode 0, sca
 Crossings
 ~~~~~~~~~
 
-The AHB side holds a command (address, write data, direction) in registers and toggles a request. The core side synchronizes the toggle, executes the command on the host port and returns the result in held registers with an acknowledge toggle, which the AHB side synchronizes. CORE_READY, RUNNING and the sticky flags come back through plain two-stage synchronizers.
+The AHB side holds a command (address, write data, direction) in registers and toggles a request. The core side synchronizes the toggle, executes the command on the host port and returns the result in held registers with an acknowledge toggle, which the AHB side synchronizes. CORE_READY, RUNNING and the sticky flags come back through plain two-stage synchronizers. Every other register, STEPS and the DROPS count of revision 2 among them, is read and written through the command and its result.
 
 A reset of one domain alone must not create a request or an acknowledge in the other. Each side therefore also sees the other side's reset through a synchronizer, and holds its half of the crossing in reset while either reset is seen. The toggles pass through two more stages than that reset indication, so a toggle cleared by a reset is never seen before the reset itself. The held command and result registers have no reset. The AHB side sends nothing until it sees CORE_READY, which the core raises only once its half is out of reset.
 
@@ -164,8 +164,8 @@ Physical plan
 
 The floorplan, with its derived sizes and margins, is in the Floorplan document. The targets are:
 
-* slow corner 1.08 V, 125 C with 5% on-chip variation, setup uncertainty 0.25 ns, hold uncertainty 40 ps at slow and fast,
-* maximum transition 1.2 ns on data nets and 0.5 ns on clock nets,
+* slow corner 1.08 V, 125 C with 5% on-chip variation, setup uncertainty 0.25 ns, hold uncertainty 40 ps at slow and fast in fdl and 60 ps in fdl_eco and fdl_rev2,
+* maximum transition 1.2 ns on data nets in fdl and 0.8 ns in fdl_eco and fdl_rev2, and 0.5 ns on clock nets,
 * solver links 3.1 ns input and output delay, AHB 11 ns, scan ports 10 ns in shift, from the mean clock arrival,
 * a 5:4 outline at 66% utilization, solver pins on the west edge, AHB, clocks, resets and scan on the south edge,
 * signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, TopMetal2 left to the chip,
@@ -187,3 +187,23 @@ Verification figures
 --------------------
 
 The testbench prints ``FIGURE step_cycles N`` and ``FIGURE latency_cycles N``, each the worst over its run, as defined in the Interface document under Solver egress. The limits are 600 and 24.
+
+Revisions
+---------
+
+The unit has two revisions, built at three levels. Each later level is an ECO on the routed database of the level before it.
+
+===========  ========  =========  ==============================================================
+Level        Revision  ID[15:8]   Change
+===========  ========  =========  ==============================================================
+fdl          1         0x01       the base layout
+fdl_eco      1         0x01       hold and transition repair to the limits of the Physical plan,
+                                  with the function of fdl
+fdl_rev2     2         0x02       the dropped-step count DROPS, under the limits of fdl_eco
+===========  ========  =========  ==============================================================
+
+fdl_eco may add, resize, move or remove at most 3% of the instances of fdl, and fdl_rev2 at most 0.5% of those of fdl_eco, fill cells and SRAMs aside. fdl_rev2 moves and removes no cell of fdl_eco and keeps its clock tree's buffers and their places.
+
+Ports, link timing, latency, step time, the other registers and the outcome of every other access are the same in both revisions. The released RTL is that of revision 1. The RTL of revision 2 is made from it by a patch that the build applies to a copy, and its synthesized netlist is a fresh synthesis of the patched RTL.
+
+DROPS lives in the core registers and counts the same one-cycle frame-error event that sets STATUS.FRAME_ERR. Its fields, reset and access are in the Interface document, section Register map. A run start clears it and takes precedence over a drop in the same cycle, although the two cannot meet, because no beat is taken while the run is stopped. Its registers are clocked from leaves of the ungated ``clk`` tree, as the core registers are, because a malformed step can arrive while the clocks of the MAC groups are stopped (for example while the array waits for beat 3). They join the nearest of scan chains 0 to 14, and not chain 15, which holds ``hclk``.

@@ -111,6 +111,7 @@ $(REV2_LAYOUT_DIR)/final.gds: flow/merge_gds.py $(REV2_LAYOUT_DIR)/final.odb
 # Written as the other levels' are, from the base constraints without driving cells, one corner a session.
 .PHONY: rev2-views rev2-picture
 
+views: rev2-views
 rev2-views: $(REV2_LAYOUT_DIR)/final.gds $(REV2_LAYOUT_DIR)/final_slow.lib $(REV2_LAYOUT_DIR)/final_fast.lib
 rev2-picture: $(REV2_LAYOUT_DIR)/final.png
 

@@ -17,6 +17,16 @@ The release build ran from a fresh clone with an empty build folder. Its first `
 
 The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration.
 
+### Revision 2 (fdl_rev2), in progress
+
+Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02, as a functional ECO on the routed database of `fdl_eco` (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are. The RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy. **It is not signed off, and release 1.1 is not declared.** What stands, from run rev2-a (commit a03e407, on the ECO layout of the same build):
+
+- The stage runs from fdl_eco's final database to GDS and hand-off views. It adds 202 instances and resizes 5 in place, 0.20% of fdl_eco's 102,039, and moves and removes none.
+- The flow's extracted report gives setup +0.081 ns and hold +0.094 ns at 60 ps, with no transition over 0.8 ns and no router, antenna or unrouted fault.
+- The project's checks pass on its layout: clock slew, hold cells, scan shift through 16 chains, the four-state check, floorplan and scan, and no TopMetal2.
+- The equivalence tool proves its routed netlist equal to the patched RTL, and sign-off's logic group (frozen, equivalence, RTL, structure, crossings, size) passes on it.
+- The whole sign-off of fdl_rev2 has not run. The patched bench and model, and their sign-off runs, are described in `runs/rev2.rst` as far as they have run.
+
 Figures are from the release build of commit 6b30b87: the sign-off runs, the flow's reports and the project's checks in that build.
 
 | Target | Limit | fdl | fdl_eco | Source |
@@ -76,22 +86,25 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, and equivalence of the synthesized, routed and ECO netlists |
+| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, and equivalence of the synthesized, routed, ECO and revision 2 netlists |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
 | `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
-| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of both revisions |
+| `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
+| `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
+| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the three levels |
 | `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
-| `make signoff` | rebuilds both revisions, runs the project's own checks, both equivalence proofs and the whole sign-off of `fdl` and `fdl_eco`, and records their figures in `runs/signoff.csv` |
+| `make signoff` | rebuilds the three levels, runs the project's own checks, the three equivalence proofs and the whole sign-off of `fdl`, `fdl_eco` and `fdl_rev2` side by side, and records their figures in `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` on each level, one after another, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
-A release is checked with `signoff run signoff/fdl.toml --release` and `signoff run signoff/fdl_eco.toml --release -D layout=build/eco/final -D base=build/pnr/final` after `make signoff`, because the release flag compares with the record and cannot write it. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
+A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
 
 ## Documents
 
 - `doc/specification.rst`: the function, schedule, memories, clocking, resets and the physical plan.
 - `doc/interface.rst`: ports, link framing, register map and every race outcome.
 - `doc/floorplan.rst`: outline, macro rows, bands, grid, pins and clock tree, with their derivation.
-- `doc/integration.rst`: the two revisions, clocks and insertion delays, resets, power feed, test and hand-off views for the chip.
+- `doc/integration.rst`: the three levels, clocks and insertion delays, resets, power feed, test and hand-off views for the chip.
 - `doc/design_review.rst`: review findings and the test or run covering each.
 - `runs/`: the table of layout runs and the records of the runs that decided something, the release among them.
 - `tb/README.rst`: the testbench runs and checks. `model/README.rst`: the reference model.
