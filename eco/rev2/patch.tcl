@@ -95,8 +95,10 @@ dict for {name entry} [dict get $patch nets] {
             set bterm [$block findBTerm [dict get $entry port]]
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port [dict get $entry port]" }
             set net [$bterm getNet]
-            # A port with an input buffer is read behind it.
-            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            # A port with an input buffer is read behind it. Antenna diodes on the port net are no loads.
+            set loads [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] && ![string match *_antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+            }]
             if {[llength $loads] == 1 && [string match *_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 set net [pin_net [[lindex $loads 0] getInst] X]
             }

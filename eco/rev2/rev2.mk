@@ -1,6 +1,6 @@
 # Revision 2 (fdl_rev2): the dropped-step count, as a functional ECO on the ECO revision's routed database.
-# The released sources stay as they are. The patches in eco/rev2 are applied to a copy of rtl/, tb/ and
-# model/ under $(REV2_SRC), and every product of revision 2 is built from that copy.
+# The released sources stay as they are. The patches in eco/rev2 are applied to a copy of rtl/, tb/,
+# model/ and the model's cases under $(REV2_SRC), and every product of revision 2 is built from that copy.
 ifeq ($(filter eco/eco.mk,$(MAKEFILE_LIST)),)
 include eco/eco.mk
 endif
@@ -20,13 +20,14 @@ rev2-synth: $(REV2_SYNTH_DIR)/fdl.v
 # The copy is redone when the checksum of the released sources or of a patch changes.
 $(REV2_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(wildcard rtl/* tb/* model/*.py)) $(REV2_PATCHES) > $@.new
+	@sha256sum $(sort $(wildcard rtl/* tb/* model/*.py model/README.rst tests/cases/*/*)) $(REV2_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(REV2_SRC)/applied: $(REV2_SRC)/inputs.sha256
-	rm -rf $(REV2_SRC)/rtl $(REV2_SRC)/tb $(REV2_SRC)/model
-	mkdir -p $(REV2_SRC)/model
+	rm -rf $(REV2_SRC)/rtl $(REV2_SRC)/tb $(REV2_SRC)/model $(REV2_SRC)/tests
+	mkdir -p $(REV2_SRC)/model $(REV2_SRC)/tests
 	cp -r rtl tb $(REV2_SRC)/
+	cp -r tests/cases $(REV2_SRC)/tests/
 	cp model/*.py model/README.rst $(REV2_SRC)/model/
 	for patch in $(REV2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REV2_SRC) < $$patch || exit 1; done
 	touch $@
@@ -70,8 +71,9 @@ $(REV2_LAYOUT_DIR)/1_patch.odb: eco/rev2/patch.tcl $(ECO_SCRIPTS) $(REV2_LAYOUT_
 	$(REV2_ENV) REV2_START=$(REV2_START).odb REV2_PATCH=$(REV2_LAYOUT_DIR)/new_logic.tcl $(BACKEND_RUN) \
 	    -log $(REV2_LAYOUT_DIR)/1_patch.log eco/rev2/patch.tcl
 
-# Routing of the patch, then repair from the extraction of that routing and routing again, so that the
-# repair judges the new nets by their real wires.
+# Routing of the patch, then two rounds of repair, each from the extraction of the routing before it, so
+# that the repair judges the new nets by their real wires. In run rev2-b a single round left the count's
+# carry chain at -0.007 ns after routing, where the repair had estimated +0.106 ns.
 REV2_EXTRACT = $(PIN_CPUS) $(PNR_CPUS) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
 
 $(REV2_LAYOUT_DIR)/2_route.odb: eco/eco_route.tcl flow/extract.tcl $(ECO_SCRIPTS) $(REV2_LAYOUT_DIR)/1_patch.odb
@@ -85,18 +87,29 @@ $(REV2_LAYOUT_DIR)/3_repair.odb: eco/rev2/repair.tcl $(ECO_SCRIPTS) $(REV2_LAYOU
 	    $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/3_repair.log eco/rev2/repair.tcl
 	$(ROUTE_OVERFLOW_CHECK) $(REV2_LAYOUT_DIR)/3_repair.log || { rm -f $@; exit 1; }
 
-$(REV2_LAYOUT_DIR)/4_route.odb: eco/eco_route.tcl $(ECO_SCRIPTS) $(REV2_LAYOUT_DIR)/3_repair.odb
+$(REV2_LAYOUT_DIR)/4_route.odb: eco/eco_route.tcl flow/extract.tcl $(ECO_SCRIPTS) $(REV2_LAYOUT_DIR)/3_repair.odb
 	$(REV2_ENV) ECO_FROM=3_repair ECO_STAGE=4_route $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/4_route.log eco/eco_route.tcl
+	EXTRACT_DEF=$(REV2_LAYOUT_DIR)/4_route.def $(REV2_EXTRACT) > $(REV2_LAYOUT_DIR)/4_extract.log 2>&1 \
+	    || { tail -n 20 $(REV2_LAYOUT_DIR)/4_extract.log; rm -f $@; exit 1; }
+
+$(REV2_LAYOUT_DIR)/5_repair.odb: eco/rev2/repair.tcl $(ECO_SCRIPTS) $(REV2_LAYOUT_DIR)/4_route.odb
+	$(REV2_ENV) ECO_START=$(REV2_LAYOUT_DIR)/4_route.odb ECO_STAGE=5_repair \
+	    ECO_SLOW_SPEF=$(REV2_LAYOUT_DIR)/4_route_slow.spef ECO_FAST_SPEF=$(REV2_LAYOUT_DIR)/4_route_fast.spef \
+	    $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/5_repair.log eco/rev2/repair.tcl
+	$(ROUTE_OVERFLOW_CHECK) $(REV2_LAYOUT_DIR)/5_repair.log || { rm -f $@; exit 1; }
+
+$(REV2_LAYOUT_DIR)/6_route.odb: eco/eco_route.tcl $(ECO_SCRIPTS) $(REV2_LAYOUT_DIR)/5_repair.odb
+	$(REV2_ENV) ECO_FROM=5_repair ECO_STAGE=6_route $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/6_route.log eco/eco_route.tcl
 
 # Final parasitics as sign-off extracts them, and the slack of each corner and mode in a session of its own
 $(REV2_LAYOUT_DIR)/final.odb: eco/eco_finish.tcl flow/extract.tcl flow/final_report.tcl $(ECO_SCRIPTS) \
-        $(REV2_LAYOUT_DIR)/4_route.odb
-	$(REV2_ENV) ECO_FROM=4_route $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/5_finish.log eco/eco_finish.tcl
-	EXTRACT_DEF=$(REV2_LAYOUT_DIR)/final.def $(REV2_EXTRACT) > $(REV2_LAYOUT_DIR)/5_extract.log 2>&1 \
-	    || { tail -n 20 $(REV2_LAYOUT_DIR)/5_extract.log; rm -f $@; exit 1; }
+        $(REV2_LAYOUT_DIR)/6_route.odb
+	$(REV2_ENV) ECO_FROM=6_route $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/7_finish.log eco/eco_finish.tcl
+	EXTRACT_DEF=$(REV2_LAYOUT_DIR)/final.def $(REV2_EXTRACT) > $(REV2_LAYOUT_DIR)/7_extract.log 2>&1 \
+	    || { tail -n 20 $(REV2_LAYOUT_DIR)/7_extract.log; rm -f $@; exit 1; }
 	for corner in slow fast; do for mode in func shift; do \
 	    REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_EXTRA_SDC=$(ECO_SDC) RESULTS_DIR=$(REV2_LAYOUT_DIR) \
-	        $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/5_report_$${mode}_$$corner.log flow/final_report.tcl \
+	        $(BACKEND_RUN) -log $(REV2_LAYOUT_DIR)/7_report_$${mode}_$$corner.log flow/final_report.tcl \
 	        || { rm -f $@; exit 1; }; \
 	done; done
 	{ echo "scene        setup_wns  setup_tns   hold_wns   hold_tns   (extracted, one corner and mode a session)"; \
