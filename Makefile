@@ -37,8 +37,17 @@ xcheck:
 	tools/xcheck.sh . build/xcheck
 
 # The whole sign-off of the three levels, on a clean build of every stage, with the project's own checks
-# and the equivalence proofs of the three routed netlists. The three sign-off runs go side by side, and
-# the target fails if any fails.
+# and the equivalence proofs of the three routed netlists. SIGNOFF_JOBS runs go side by side; one run of
+# this design takes up to about 20 GB, so two fit the 47 GB build machine. Every run goes ahead, and the
+# target fails if any fails.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS = fdl fdl_eco fdl_rev2
+SIGNOFF_ARGS_fdl = $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final
+SIGNOFF_ARGS_fdl_eco = $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final
+SIGNOFF_ARGS_fdl_rev2 = $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix release-,$(SIGNOFF_LEVELS))
+
 signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers check-topmetal2 clock-report \
         scan-shift xcheck eco eco-check rev2-views rev2-picture rev2-check
 	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
@@ -46,23 +55,20 @@ signoff: finish views picture check-floorplan check-clock-slew check-hold-buffer
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=build/synth/equiv_eco
 	$(MAKE) rev2-equiv
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final $(SIGNOFF_FLAGS) > build/signoff/fdl.log 2>&1 & fdl=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final $(SIGNOFF_FLAGS) \
-	    > build/signoff/fdl_eco.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final $(SIGNOFF_FLAGS) \
-	    > build/signoff/fdl_rev2.log 2>&1 & rev2=$$!; \
-	status=0; wait $$fdl || status=1; wait $$eco || status=1; wait $$rev2 || status=1; \
-	tail -n 3 build/signoff/fdl.log build/signoff/fdl_eco.log build/signoff/fdl_rev2.log; exit $$status
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-# The release bars on what the last sign-off built, one level after another. A release run records nothing.
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run $(SIGNOFF_ARGS_$*) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
+	    status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
+
+# The release bars on what the last sign-off built. A release run records nothing.
 release-check:
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final --release --out build/signoff/release_fdl || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final --release \
-	    --out build/signoff/release_fdl_eco || status=1; \
-	$(SIGNOFF) run $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final --release \
-	    --out build/signoff/release_fdl_rev2 || status=1; \
-	exit $$status
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix release-,$(SIGNOFF_LEVELS))
+
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(SIGNOFF_ARGS_$*) --release --out build/signoff/release_$* > build/signoff/release_$*.log 2>&1; \
+	    status=$$?; tail -n 1 build/signoff/release_$*.log; exit $$status
 
 ci:
 	scripts/ci.sh

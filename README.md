@@ -93,8 +93,8 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 | `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
 | `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the three levels |
 | `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
-| `make signoff` | rebuilds the three levels, runs the project's own checks, the three equivalence proofs and the whole sign-off of `fdl`, `fdl_eco` and `fdl_rev2` side by side, and records their figures in `runs/signoff.csv` |
-| `make release-check` | `signoff run --release` on each level, one after another, on what the last `make signoff` built |
+| `make signoff` | rebuilds the three levels, runs the project's own checks, the three equivalence proofs and the whole sign-off of `fdl`, `fdl_eco` and `fdl_rev2`, `SIGNOFF_JOBS` runs side by side (2 by default, since one run takes up to about 20 GB), and records their figures in `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` on each level, `SIGNOFF_JOBS` side by side, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
 A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
