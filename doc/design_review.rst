@@ -122,24 +122,24 @@ The plan of revision 2 (level fdl_rev2, the DROPS count) was reviewed in the sam
      - The frozen table of fdl_eco keeps logic and clock_tree, and no functional change can pass it. Sign-off's clock_tree item compares the tree's cells, places and sinks, so new registers on existing leaves fail it. The logic item allows only sizes, buffers and swaps, so the counter and the new decode fail it.
      - high
      - fdl_rev2 keeps ports, placement, clock_tree, pins, pin_order and outline. It excepts the new registers (``u_core_regs.drops*``) from clock_tree, with the reason, and leaves logic out, because equivalence with the patched RTL proves the function. Since placement is kept, the repair may resize cells of fdl_eco only where they stand.
-     - The frozen check in the sign-off of fdl_rev2, and the list of instances that the ECO changed (``changes.rpt`` of ``make rev2-changes``), recorded with the runs of revision 2.
+     - The frozen check in the sign-off of fdl_rev2, and the list of instances that the ECO changed (``changes.rpt`` of ``make rev2-changes``), recorded with the runs of revision 2. Release build of b82fc06: frozen passes with the 16 new sinks excepted, 206 added and 5 resized in place, none moved or removed.
    * - R14
      - With fdl_eco's design file and synthesized netlist, the sign-off rtl and equiv checks would compare the revision's netlist with the unpatched RTL, which differs in ID and at offset 0x0028. The gate-level bench would expect ERROR at 0x0028 and revision 0x01. Leaving out the common settings would also drop the crossing list and the scan hold (scan_en and test_mode at 0) that equivalence needs.
      - high
      - fdl_rev2 has a design file of its own (``eco/rev2/design.json``) that names the patched RTL and bench. Its synthesized netlist is a fresh synthesis of the patched RTL, and it includes the same files as fdl_eco (locked limits, feeds and common settings).
-     - The whole sign-off of fdl_rev2 (``signoff/fdl_rev2.toml``).
+     - The whole sign-off of fdl_rev2 (``signoff/fdl_rev2.toml``). Release build of b82fc06: SIGNOFF PASS, and the release check passes.
    * - R15
      - The change as first stated said that a write to DROPS gets OKAY, as for STEPS. That contradicts itself, because a write to STEPS gets ERROR.
      - medium
      - A write to DROPS gets ERROR and changes nothing.
-     - Bench run ``test=registers`` of the patched bench, in which a write to DROPS must get ERROR and leave the count unchanged.
+     - Bench run ``test=registers`` of the patched bench, in which a write to DROPS must get ERROR and leave the count unchanged. Passes on the patched RTL and the revision's netlists in the release build.
    * - R16
      - A DROPS register on a leaf behind the clock gate of a MAC group would lose counts. The clock of a group runs only during the bulk, the partial beats and the drain, but beats are also accepted while the array waits for beat 3.
      - medium
      - The new registers hang only on leaves of the ungated clk tree, at most 8 sinks a leaf. Every leaf that clocks u_core_regs already has 8 sinks and the tree keeps its buffers, so each register takes the nearest ungated leaf with a sink to spare, 300 to 730 um away.
-     - Malformed steps sent while the array waits for beat 3, and counted, in the patched bench on the RTL and on the revision's netlist (sign-off's gate-level simulation). The patch step takes only a leaf that reaches the clk pin through buffers alone and has fewer than 8 sinks, and its report lists each register's leaf.
+     - Malformed steps sent while the array waits for beat 3, and counted, in the patched bench on the RTL and on the revision's netlist (sign-off's gate-level simulation). The patch step takes only a leaf that reaches the clk pin through buffers alone and has fewer than 8 sinks, and its report lists each register's leaf. Release build: the count is right on the RTL and the netlists, and every new register is on an ungated leaf of at most 8 sinks.
    * - R17
      - The nearest chain to the new registers could be chain 15, which holds hclk. The core registers sit near the bridge and the AHB slave, where chain 15 runs. A clk flop on it fails the floorplan check's rule of one clock a chain, and the chain would shift across two asynchronous clocks.
      - medium
      - The new registers join the nearest of chains 0 to 14.
-     - The floorplan and scan check, and the scan shift simulation, of the revision's routed netlist.
+     - The floorplan and scan check, and the scan shift simulation, of the revision's routed netlist. Release build: 70 of 70, and 16 chains with 8,846 flops shift; the new registers are on chains 2, 3 and 4.

@@ -336,3 +336,33 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.93 (routed)
      - `release <signoff_release.rst>`_, `ECO revision <eco.rst>`_
+   * - rev2-a
+     - revision 2 on the ECO layout, commit a03e407, one repair round
+     - GDS, whole sign-off of fdl_rev2 (failed electrical: 7 AHB ports read before their buffers)
+     - +0.081 (extracted)
+     - 0
+     - +0.094 (60 ps)
+     - n/a
+     - 0
+     - 2.93 (routed)
+     - `revision 2 <rev2.rst>`_
+   * - rev2-b
+     - ports read behind their buffers, two repair rounds, commit 6059d1b
+     - GDS, sign-off of placement, frozen, electrical and slack
+     - +0.101 (extracted), +0.100 (sign-off)
+     - 0
+     - +0.093 (60 ps)
+     - n/a
+     - 0
+     - 2.93 (routed)
+     - `revision 2 <rev2.rst>`_
+   * - release 1.1
+     - commit b82fc06 from a fresh clone and an empty build folder, the three levels, fdl_rev2 as rev2-b
+     - whole sign-off of fdl, fdl_eco and fdl_rev2, release check of each
+     - +0.172, +0.111, +0.100 (sign-off)
+     - 0
+     - +0.099 (40 ps), +0.094, +0.094 (60 ps)
+     - 423 / 0 (fdl)
+     - 0
+     - 2.87, 2.93, 2.93
+     - `release 1.1 <signoff_release11.rst>`_, `revision 2 <rev2.rst>`_

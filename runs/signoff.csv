@@ -34,3 +34,21 @@ fdl_eco,setup_slack_ns,0.110775
 fdl_eco,synth_cells,81293
 fdl_eco,timed_endpoints,46982
 fdl_eco,wire_length_um,5.31948e+06
+fdl_rev2,bench_activity_from_ns,1.10956e+06
+fdl_rev2,bench_activity_to_ns,3.70585e+06
+fdl_rev2,bench_latency_cycles,17
+fdl_rev2,bench_step_cycles,520
+fdl_rev2,cell_area_um2,1.43326e+06
+fdl_rev2,core_area_um2,4.50496e+06
+fdl_rev2,die_area_um2,4.57023e+06
+fdl_rev2,excepted_endpoints,26964
+fdl_rev2,exceptions,18
+fdl_rev2,hold_slack_ns,0.093552
+fdl_rev2,max_delays_ns,67.8125
+fdl_rev2,period_ns,7.8125
+fdl_rev2,power_mw,99.8998
+fdl_rev2,rev2_changed_pct,0.206784
+fdl_rev2,setup_slack_ns,0.099632
+fdl_rev2,synth_cells,81295
+fdl_rev2,timed_endpoints,47094
+fdl_rev2,wire_length_um,5.34832e+06

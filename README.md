@@ -4,68 +4,63 @@
 
 ![Routed layout of fdl](doc/layout.png)
 
-The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement. The ECO revision looks the same at this scale.
+The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout.
 
 ## Status
 
-**Release 1.0 is commit 6b30b87.** Both revisions are signed off from one clean checkout of that commit:
+**Release 1.1 is commit b82fc06.** The three levels are signed off from one clean checkout of that commit:
 
-- `make signoff` rebuilt `fdl` and its ECO revision `fdl_eco` from synthesis to GDS, built the hand-off views of both, passed the project's own checks on both layouts and both equivalence proofs, and ended SIGNOFF PASS for `fdl` (29 checks) and for `fdl_eco` (30 checks), recording the figures of both in `runs/signoff.csv`.
-- `signoff run --release` then passed on each revision against that record.
+- `make signoff` rebuilt `fdl`, its ECO revision `fdl_eco` and revision 2 `fdl_rev2` from synthesis to GDS, built the hand-off views of all three, passed the project's own checks on the three layouts and the three equivalence proofs, and ended SIGNOFF PASS for `fdl` (28 checks), `fdl_eco` (29) and `fdl_rev2` (29), recording the figures of all three in `runs/signoff.csv`.
+- `signoff run --release` then passed on each level against that record: `fdl` 30 checks, `fdl_eco` 31, `fdl_rev2` 31.
 
-The release build ran from a fresh clone with an empty build folder. Its first `make signoff` built and checked everything, and both sign-off runs stopped at once because the release flag and the record flag were given together, which the command refuses. `make signoff` was then run again in the same build, with no stage redone, and ends as above. `runs/signoff_release.rst` has the report lines of all four sign-off runs. Commits after 6b30b87 change records and documents only.
+The release build ran from a fresh clone with an empty build folder. The record runs could not find the lock's folder from where the clone lay and give `lock` as not applicable; the release runs compared it and passed. `runs/signoff_release11.rst` has the report lines of all six sign-off runs. Commits after b82fc06 change records and documents only.
 
-The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration.
+Release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stays as released and buildable: its record is `runs/signoff_release.rst`, and release 1.1 rebuilt both of its levels with the same figures.
 
-### Revision 2 (fdl_rev2), in progress
+The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration. Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02 as a functional ECO on fdl_eco's routed database (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are: the RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy.
 
-Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02, as a functional ECO on the routed database of `fdl_eco` (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are. The RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy. **It is not signed off, and release 1.1 is not declared.** What stands, from run rev2-a (commit a03e407, on the ECO layout of the same build):
+Figures are from the release build of commit b82fc06: the sign-off runs, the flow's reports and the project's checks in that build. For fdl and fdl_eco they equal those of release 1.0.
 
-- The stage runs from fdl_eco's final database to GDS and hand-off views. It adds 202 instances and resizes 5 in place, 0.20% of fdl_eco's 102,039, and moves and removes none.
-- The flow's extracted report gives setup +0.081 ns and hold +0.094 ns at 60 ps, with no transition over 0.8 ns and no router, antenna or unrouted fault.
-- The project's checks pass on its layout: clock slew, hold cells, scan shift through 16 chains, the four-state check, floorplan and scan, and no TopMetal2.
-- The equivalence tool proves its routed netlist equal to the patched RTL, and sign-off's logic group (frozen, equivalence, RTL, structure, crossings, size) passes on it.
-- The whole sign-off of fdl_rev2 has not run. The patched bench and model, and their sign-off runs, are described in `runs/rev2.rst` as far as they have run.
+| Target | Limit | fdl | fdl_eco | fdl_rev2 | Source |
+|---|---|---|---|---|---|
+| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | 520 | 520 | sign-off bench, RTL and gate netlists |
+| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | 17 | sign-off bench, RTL and gate netlists |
+| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | +0.100 ns (func, slow) | sign-off slack |
+| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | +0.094 ns at 60 ps (fast) | sign-off slack |
+| Data-net transition | 1.2 ns (fdl), 0.8 ns (fdl_eco, fdl_rev2) | 1.075 ns worst | 0.680 ns worst | 0.701 ns worst | sign-off electrical; `make eco-check`, `make rev2-check` for 0.8 ns |
+| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | 0.474 ns slow, 0.339 ns fast | `make check-clock-slew`, `eco-check`, `rev2-check` |
+| Hold cells | < 2% of cell area | 1.08% | 1.18% | 1.19% | `make check-hold-buffers`, `eco-check`, `rev2-check` |
+| Instances added, resized, moved or removed | fdl_eco 3% of fdl's 101,523; fdl_rev2 0.5% of fdl_eco's 102,039 | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | 211, 0.21% (206 added, 5 resized in place, none moved or removed) | `make eco-changes`, `make rev2-changes`, sign-off goals |
+| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | sign-off goal `die_area_um2` |
+| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | sign-off ir |
+| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | floorplan log, sign-off placement |
+| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
+| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | `make scan-shift`, `eco-check`, `rev2-check` |
+| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | `make equiv`, `make rev2-equiv` (team tool), sign-off equiv |
+| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | `make clock-report` |
+| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | routed repair report |
+| Power on the steady workload (typical corner) | none | 99.7 mW | 99.6 mW | 99.9 mW | sign-off power |
+| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | 99.8%, 99.0% (patched) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | 29 of 30, 19 of 20, the same 2 survivors | sign-off mutants |
+| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | - | `make bench-groups` in CI |
 
-Figures are from the release build of commit 6b30b87: the sign-off runs, the flow's reports and the project's checks in that build.
-
-| Target | Limit | fdl | fdl_eco | Source |
-|---|---|---|---|---|
-| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | 520 | sign-off bench, RTL and gate netlists |
-| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | sign-off bench, RTL and gate netlists |
-| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | sign-off slack |
-| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | sign-off slack |
-| Data-net transition | 1.2 ns (fdl), 0.8 ns (fdl_eco) | 1.075 ns worst | 0.680 ns worst | sign-off electrical; `make eco-check` for 0.8 ns |
-| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | `make check-clock-slew`, `make eco-check` |
-| Hold cells | < 2% of cell area | 1.08% | 1.18% | `make check-hold-buffers`, `make eco-check` |
-| Instances added, resized or moved by the ECO | 3% of the base's 101,523 | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | `make eco-changes`, sign-off goal `eco_changed_pct` |
-| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | sign-off goal `die_area_um2` |
-| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | sign-off ir |
-| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | floorplan log, sign-off placement |
-| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
-| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | `make scan-shift`, `make eco-check` |
-| Equivalence of the routed netlist to the RTL | proof | proved | proved | `make equiv` (team tool), sign-off equiv |
-| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | `make clock-report` |
-| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | routed repair report |
-| Power on the steady workload (typical corner) | none | 99.7 mW | 99.6 mW | sign-off power |
-| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | sign-off mutants |
-| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | `make bench-groups` in CI |
-
-Sign-off's own timing is flat timing here, because the block is one level. The worst paths of the base are in `runs/release_fdl_worst_setup.rpt` and `runs/release_fdl_worst_hold.rpt`, those of the ECO revision in `runs/release_fdl_eco_worst_setup.rpt` and `runs/release_fdl_eco_worst_hold.rpt`.
+Sign-off's own timing is flat timing here, because the block is one level. The worst paths of release 1.0's base are in `runs/release_fdl_worst_setup.rpt` and `runs/release_fdl_worst_hold.rpt`, those of its ECO revision in `runs/release_fdl_eco_worst_setup.rpt` and `runs/release_fdl_eco_worst_hold.rpt`; release 1.1 gives the same layouts. fdl_rev2's worst setup path is the new count's carry chain (`runs/rev2.rst`).
 
 ### Open and not checked
 
 - The clk tree reaches its registers 54% over the floor that the die's size, the MAC group's clock gate and four fanout levels set, against an aim of 20%. Three attempts are recorded in `runs/clock_tree.rst`, and the best is kept. It is 28% shorter than the tree it replaced.
 - The worst clock-net transition is 0.477 ns against 0.5 ns, at one leaf buffer behind a MAC group's clock gate.
-- The ECO revision's 60 ps hold uncertainty and 0.8 ns data transition are in its constraints, which sign-off's slack and electrical checks time against. The locked limits hold 40 ps and 1.2 ns, and a sign-off configuration cannot tighten them, so sign-off's own constraint check compares the ECO's constraints with the locked bars only. `make eco-check` fails on a data transition over 0.8 ns.
+- Every leaf that clocks u_core_regs already has the eight sinks that the fanout limit allows, and the tree's buffers are frozen, so fdl_rev2's 16 count registers hang on the nearest other ungated clk leaves with a spare sink, on stubs of 300 to 730 um. Their skew (up to 0.4 ns between count bits) is why the count's carry chain is fdl_rev2's worst setup path.
+- fdl_rev2 keeps the 28 cells of the ID's old revision-bit logic in place with no register behind them, because no start cell may be removed.
+- The 60 ps hold uncertainty and 0.8 ns data transition of fdl_eco and fdl_rev2 are in their constraints, which sign-off's slack and electrical checks time against. The locked limits hold 40 ps and 1.2 ns, and a sign-off configuration cannot tighten them, so sign-off's own constraint check compares those constraints with the locked bars only. `make eco-check` and `make rev2-check` fail on a data transition over 0.8 ns.
 - DRC did not check density. The release runs also left out the kit's extra DRC rules, as the command does for a release over 10,000 cells; the record runs of the same layouts ran them and passed. The block carries no metal fill and leaves density to the chip (`doc/integration.rst`).
 - The SRAMs are black boxes in DRC and LVS.
-- Sign-off's RTL check rests 1,397 of 29,515 compare points (the MAC lanes' partial sums) on 20,000 random cycles, not on a proof. The equivalence tool proves both routed netlists equal to the RTL in full.
+- Sign-off's RTL check rests 1,397 of 29,515 compare points (1,396 of 29,563 in fdl_rev2; the MAC lanes' partial sums) on 20,000 random cycles, not on a proof. The equivalence tool proves the three routed netlists equal to their RTL in full.
 - The router's checker skips some LEF58_ENCLOSURE rules, and held the clock nets that carry a non-default rule to the LEF's spacing, not to that rule's.
 - Two mutants survive: the MAC group clock-gate enable held on, and the bridge's host_valid left without reset. Neither shows at the ports. The first changes power alone, and the second leads to an outcome that the Interface document allows. The bridge's own assertion catches the second in the RTL bench, but the sign-off command simulates mutants without assertions (`tb/README.rst`).
 - Power is computed at the typical corner from activity without cell delays, so glitch power is left out.
-- The timing models of both revisions are abstracts at the slow and fast corners, without crosstalk.
+- The timing models of the three levels are abstracts at the slow and fast corners, without crosstalk.
+- `make signoff` runs two sign-offs at a time, because three side by side would not fit the build machine's 47 GB.
 
 ## RTL freeze
 
