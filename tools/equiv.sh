@@ -78,6 +78,10 @@ cp -r "$EQUIV_STAGES" "$work/in/stages"
     echo "clock: ['clk', 'hclk']"
     echo "control_rule: off"
     echo "hints: ['in/stages']"
+    # Hints of clock gating or other moves name the keys that the job needs in their first lines.
+    if [ -f "$work/in/stages/hints.lec" ]; then
+        sed -n 's/^# the job needs \([a-z_]*: [a-z_]*\)$/\1/p' "$work/in/stages/hints.lec"
+    fi
     if [ $scan = 1 ]; then
         echo "constants: {scan_en: 0}"
     fi

@@ -20,7 +20,7 @@ set_dont_use {
 }
 # The pad library is not read here, so this pattern finds nothing yet.
 set_dont_use -quiet sg13g2_IOPad*
-# The RTL instantiates this clock gate, which the library marks dont_use.
+# The RTL instantiates this clock gate, which the library marks dont_use, and clock gating infers it.
 unset_dont_use sg13g2_slgcp_1
 
 # SETTINGS
@@ -41,11 +41,25 @@ set clock_gates [get_cells *.u_gate.u_cell]
 if {![llength $clock_gates]} { error "no clock gate instance *.u_gate.u_cell found" }
 set_dont_touch $clock_gates
 
+# CLOCK GATING
+# With SYNTH_GATE_BITS (least:most), banks of at least that many register bits that share a load enable
+# get a gate of their own on the ungated clock, of at most that many bits each. Registers whose clock is
+# already gated in their module keep their enable multiplexer, so that no gate stands in series behind
+# another. The equivalence check reads the hints of these gates.
+set gating [expr {[info exists env(SYNTH_GATE_BITS)] && $env(SYNTH_GATE_BITS) ne ""}]
+if {$gating} {
+    if {![regexp {^(\d+):(\d+)$} $env(SYNTH_GATE_BITS) -> least most]} {
+        error "SYNTH_GATE_BITS must be least:most, not $env(SYNTH_GATE_BITS)"
+    }
+    set_clock_gating -cells $env(SYNTH_GATE_CELL) -min_bits $least -max_bits $most -not_behind_gates
+}
+
 # SYNTHESIS
 set out $env(SYNTH_OUT)
-file delete -force $out/stages
+file delete -force $out/stages $out/hints
 synthesize -stages $out/stages
 write_netlist $out/fdl.v
+if {$gating} { write_hints $out/hints }
 
 # REPORTS
 report_results > $out/results.txt

@@ -17,6 +17,9 @@ endif
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/fdl_func.sdc
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl
+# Clock gating is off unless SYNTH_GATE_BITS gives least:most bits a gate.
+SYNTH_GATE_BITS ?=
+SYNTH_GATE_CELL ?= sg13g2_slgcp_1
 
 .PHONY: synth equiv FORCE
 
@@ -26,12 +29,13 @@ synth: $(SYNTH_DIR)/fdl.v
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files (design.json or rtl/*.sv)" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@{ echo "GROUPS=$(GROUPS) RTL_INCLUDES=$(RTL_INCLUDES)" && $(GATESYN) --version && sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ echo "GROUPS=$(GROUPS) RTL_INCLUDES=$(RTL_INCLUDES)$(if $(SYNTH_GATE_BITS), SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_CELL=$(SYNTH_GATE_CELL))" && $(GATESYN) --version && sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/fdl.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of fdl, GROUPS=$(GROUPS), log in $(SYNTH_DIR)/synth.log"
-	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_GROUPS=$(GROUPS) SYNTH_FILES="$(RTL_FILES)" \
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_GROUPS=$(GROUPS) \
+	    SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_CELL=$(SYNTH_GATE_CELL) SYNTH_FILES="$(RTL_FILES)" \
 	    SYNTH_INCLUDES="$(RTL_INCLUDES)" $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { rm -f $@; echo "a constraint failed in synthesis" >&2; exit 1; }
