@@ -24,6 +24,17 @@ export CTS_MAX_SKEW ?= 0.15
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
 export CTS_BUF_DISTANCE ?= 0
+# With CTS_SPINE_BRANCHES = 1, tree loads beyond a macro row from their driver are fed along the spine,
+# where the way round is longer than the reach: the least for a gate, more for a net that feeds leaves
+# alone, and most above, where a branch delays many registers.
+export CTS_SPINE_BRANCHES ?= 0
+export CTS_SPINE_CELL ?= sg13g2_buf_16
+export CTS_SPINE_PIECE ?= 800
+export CTS_SPINE_REACH ?= 1200
+export CTS_SPINE_LEAF_REACH ?= 500
+export CTS_SPINE_GATE_REACH ?= 200
+# With CTS_MERGE_GATES above 0, inferred gates on one enable that clock more flops than it are joined.
+export CTS_MERGE_GATES ?= 0
 export SRAM_CLOCK_LEAD ?= 0.45
 export SRAM_CLOCK_ROOT_CELL ?= sg13g2_buf_16
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_16
@@ -43,6 +54,16 @@ export ROUTED_SLEW_MARGIN ?= 10
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 export HOLD_UNCERTAINTY ?= 0.04
+
+# port registers
+# With PORT_ARRIVAL_REFERENCE, a folder with another level's clock reports, the routed repair holds the
+# mean clock arrival of the registers on PORT_ARRIVAL_PORTS to that level's.
+export PORT_ARRIVAL_REFERENCE ?=
+export PORT_ARRIVAL_CLOCK ?= clk
+export PORT_ARRIVAL_PORTS ?= sol_*
+export PORT_ARRIVAL_LIMIT ?= 0.05
+export PORT_ARRIVAL_REACH ?= 150
+export PORT_ARRIVAL_STEP ?= 0.25
 
 # routing
 # Global routing leaves these shares of each layer to the detailed router, most on the low layers that the cells' pins crowd.
@@ -79,14 +100,19 @@ $(PNR_DIR)/5_global_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $
 $(PNR_DIR)/5_route.odb: flow/detail_route.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_global_route.odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/5_route.log flow/detail_route.tcl
 
-# The last violations after extraction are repaired on the routed database.
-$(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/sram_clock.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
-	$(BACKEND_RUN) -log $(PNR_DIR)/5_repair.log flow/repair_routed.tcl
+# The last violations after extraction are repaired on the routed database. With FINAL_FROM =
+# 5_repair2, a second round repairs what the first round's routing left, on its own extraction.
+export FINAL_FROM ?= 5_repair
+$(PNR_DIR)/5_repair.odb: flow/repair_routed.tcl flow/port_arrival.tcl flow/sram_clock.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_route.odb
+	REPAIR_FROM=5_route REPAIR_STAGE=5_repair $(BACKEND_RUN) -log $(PNR_DIR)/5_repair.log flow/repair_routed.tcl
+
+$(PNR_DIR)/5_repair2.odb: flow/repair_routed.tcl flow/sram_clock.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(PNR_DIR)/5_repair.odb
+	REPAIR_FROM=5_repair REPAIR_STAGE=5_repair2 $(BACKEND_RUN) -log $(PNR_DIR)/5_repair2.log flow/repair_routed.tcl
 
 # Parasitics come from the open tools' extraction, which sign-off runs too, and the slack of each
 # corner and mode is reported in a session of its own.
 $(PNR_DIR)/final.odb: flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/via_resistance.tcl flow/scenes.tcl \
-        $(FLOW_SETTINGS) $(PNR_DIR)/5_repair.odb
+        $(FLOW_SETTINGS) $(PNR_DIR)/$(FINAL_FROM).odb
 	$(BACKEND_RUN) -log $(PNR_DIR)/6_finish.log flow/finish.tcl
 	EXTRACT_DEF=$(PNR_DIR)/final.def $(PIN_CPUS) $(PNR_CPUS) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/extract.tcl \
 	    > $(PNR_DIR)/6_extract.log 2>&1 \

@@ -72,6 +72,44 @@ proc point_along {path distance} {
     lindex $path end
 }
 
+# GATES ON ONE ENABLE
+# Synthesis splits a bank into gates of at most five flops, each a leaf of the tree. With
+# CTS_MERGE_GATES above 0, the inferred gates that share an enable and together clock more flops than
+# that are joined into one, under which the tree builder builds leaves of its own, as under a MAC
+# group's gate. Such a branch is balanced as a whole, and its leaf buffers stop with the gate.
+set merged_gates 0
+if {$::env(CTS_MERGE_GATES) > 0} {
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_gate_masters || [string match *u_gate* [$inst getName]]} continue
+        set enable [[$inst findITerm GATE] getNet]
+        set clock [[$inst findITerm $clock_gate_clock_pin] getNet]
+        if {$enable eq "NULL" || $clock eq "NULL"} continue
+        dict lappend banks "[$enable getName] [$clock getName]" $inst
+    }
+    dict for {key gates} $banks {
+        set flops 0
+        foreach gate $gates {
+            incr flops [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+        }
+        if {[llength $gates] < 2 || $flops <= $::env(CTS_MERGE_GATES)} continue
+        set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+        set kept [[[lindex $gates 0] findITerm GCLK] getNet]
+        foreach gate [lrange $gates 1 end] {
+            set net [[$gate findITerm GCLK] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $gate} continue
+                $iterm disconnect
+                $iterm connect $kept
+            }
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+            incr merged_gates
+        }
+    }
+    puts "CLOCK GATES $merged_gates inferred gates joined into the gate of their enable"
+}
+
 # CLOCK TREES
 estimate_parasitics -placement
 # A distance between buffers, if set, cuts the upper levels' wires into shorter pieces.
@@ -82,6 +120,88 @@ clock_tree_synthesis -sink_clustering_size $max_fanout -max_slew $::env(CTS_MAX_
     -no_inverters {*}$tree_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# TREE NETS ACROSS MACRO ROWS
+# No signal layer crosses an SRAM upright, so a tree net with loads beyond a macro row from its driver
+# is routed round through the spine, several times longer than the tree builder reckons. With
+# CTS_SPINE_BRANCHES set, the loads beyond each row get a buffer of their own near them, fed along the
+# spine by repeaters.
+proc driver_spot {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {$x / double($units)}] [expr {$y / double($units)}]
+}
+# A net feeds leaves when every load is a register, a gate or a buffer that drives only such pins.
+proc feeds_leaves {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match clkbuf_* [$inst getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} { return 0 }
+            }
+        }
+    }
+    return 1
+}
+set spine_branches {}
+if {$::env(CTS_SPINE_BRANCHES)} {
+    set tree_nets {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf_* [$inst getName]] && $master ni $clock_gate_masters} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tree_nets [$iterm getNet] }
+        }
+    }
+    foreach net $tree_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set near [driver_spot $driver]
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set far [driver_spot $iterm]
+            if {[llength [clock_wire_path $near $far]] == 2} continue
+            dict lappend groups [expr {[lindex $far 1] < [lindex $near 1] ? "south" : "north"}] $iterm
+        }
+        dict for {side iterms} $groups {
+            set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            set spots [lmap iterm $iterms { driver_spot $iterm }]
+            set centre [list [expr {[tcl::mathop::+ {*}[lmap spot $spots { lindex $spot 0 }]] / [llength $spots]}] \
+                [expr {[tcl::mathop::+ {*}[lmap spot $spots { lindex $spot 1 }]] / [llength $spots]}]]
+            set centre [clear_of_macros $centre]
+            set path [clock_wire_path $near $centre]
+            set length 0.0
+            foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+                set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+            }
+            # Each branch adds its buffers to every register below it, so only a way that the driver
+            # cannot take at its slew gets one. A gate drives it badly, so a repeater stands by the gate.
+            set gate_driven [expr {[[[$driver getInst] getMaster] getName] in $clock_gate_masters}]
+            set reach [expr {$gate_driven ? $::env(CTS_SPINE_GATE_REACH) : \
+                ([feeds_leaves $net] ? $::env(CTS_SPINE_LEAF_REACH) : $::env(CTS_SPINE_REACH))}]
+            if {$length < $reach} continue
+            set branch [insert_buffer -buffer_cell $::env(CTS_SPINE_CELL) -load_pins $pins \
+                -buffer_name clock_spine_branch -net_name clock_spine_branch_net -location $centre]
+            set pieces [expr {max(1, int(ceil($length / $::env(CTS_SPINE_PIECE))))}]
+            set load [get_pins -of_objects $branch -filter "direction == input"]
+            set first [expr {$gate_driven ? 0 : 1}]
+            for {set piece [expr {$pieces - 1}]} {$piece >= $first} {incr piece -1} {
+                set spot [clear_of_macros [point_along $path [expr {$length * $piece / $pieces}]]]
+                set repeater [insert_buffer -buffer_cell $::env(CTS_SPINE_CELL) -load_pins [list $load] \
+                    -buffer_name clock_spine_repeater -net_name clock_spine_repeater_net -location $spot]
+                set load [get_pins -of_objects $repeater -filter "direction == input"]
+            }
+            puts "CLOCK SPINE [$net getName]: [llength $pins] loads $side of a macro row, [format %.0f $length] um, [expr {$pieces - $first}] repeaters"
+            lappend spine_branches [list [$net getName] [llength $pins] $length [expr {$pieces - $first}]]
+        }
+    }
+    estimate_parasitics -placement
+}
 
 # SRAM CLOCK LEAD
 # The tree builder balances each SRAM gate with the registers and ignores pin latencies, so the SRAM

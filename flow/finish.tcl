@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set design_db $::env(RESULTS_DIR)/5_repair.odb
+set design_db $::env(RESULTS_DIR)/$::env(FINAL_FROM).odb
 source [file join [file dirname [info script]] scenes.tcl]
 set final $::env(RESULTS_DIR)/final
 
@@ -12,8 +12,11 @@ write_abstract_lef -bloat_occupied_layers $final.lef
 # CONSTRAINTS
 write_sdc -mode func $final.sdc
 write_sdc -mode shift ${final}_shift.sdc
-# Views are written without the SDC's drivers, which the chip's own timing supplies.
-set source [open $::env(FUNC_SDC)]
+# Views are written without the SDC's drivers, which the chip's own timing supplies. A level whose
+# flow constraints gather several files names the one that its views start from.
+set views_source $::env(FUNC_SDC)
+if {[info exists ::env(VIEWS_SDC)] && $::env(VIEWS_SDC) ne ""} { set views_source $::env(VIEWS_SDC) }
+set source [open $views_source]
 set views [open ${final}_views.sdc w]
 set skip 0
 foreach line [split [read $source] \n] {

@@ -38,9 +38,14 @@ pdn: $(PNR_DIR)/2_2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 place-picture: $(PNR_DIR)/placed.png
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST_FILES) $(SDC_FILE)
+# With FLOORPLAN_PINS_DEF, the pins are then drawn as in that DEF (a level that replaces another).
+FLOORPLAN_PINS_DEF ?=
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST_FILES) $(SDC_FILE) \
+        $(if $(FLOORPLAN_PINS_DEF),lp/pins.tcl $(FLOORPLAN_PINS_DEF))
 	mkdir -p $(REPORTS_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
+	$(if $(FLOORPLAN_PINS_DEF),PINS_DEF=$(FLOORPLAN_PINS_DEF) $(PNR_RUN) -log $(PNR_DIR)/1_pins.log lp/pins.tcl \
+	    || { rm -f $@; exit 1; })
 
 $(PNR_DIR)/2_1_scan.odb: flow/scan_swap.tcl $(FLOW_SETTINGS) $(PNR_DIR)/1_floorplan.odb
 	$(PNR_RUN) -log $(PNR_DIR)/2_1_scan.log flow/scan_swap.tcl

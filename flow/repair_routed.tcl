@@ -1,9 +1,9 @@
 set ::clock_tree_built 1
-set design_db $::env(RESULTS_DIR)/5_route.odb
+set design_db $::env(RESULTS_DIR)/$::env(REPAIR_FROM).odb
 source [file join [file dirname [info script]] scenes.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set stage $::env(RESULTS_DIR)/5_repair
+set stage $::env(RESULTS_DIR)/$::env(REPAIR_STAGE)
 
 # EXTRACTED PARASITICS
 # The same extraction and corner scaling as the final stage, so that repair sees the sign-off view.
@@ -50,6 +50,17 @@ foreach macro $macros {
     puts $report [format "%-45s %10.3f %11.3f %12d" [get_full_name $macro] $lead $trimmed $delays]
 }
 close $report
+
+# PORT REGISTER ARRIVAL
+# A level that stands in for another holds its port registers to the other's mean clock arrival, in
+# the first round of repair.
+if {$::env(PORT_ARRIVAL_REFERENCE) ne "" && $::env(REPAIR_STAGE) eq "5_repair"} {
+    source [file join [file dirname [info script]] port_arrival.tcl]
+    set report [open ${stage}.rpt a]
+    hold_port_arrival $::env(PORT_ARRIVAL_REFERENCE) $::env(PORT_ARRIVAL_CLOCK) $::env(PORT_ARRIVAL_PORTS) \
+        $::env(PORT_ARRIVAL_LIMIT) $report
+    close $report
+}
 sram_hold_margin [expr {$::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
 repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)

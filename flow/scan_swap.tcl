@@ -31,6 +31,26 @@ dict for {pair count} $swapped {
     puts "SCAN swapped [format %6d $count] [join $pair { to }]"
 }
 
+# CLOCK GATE TEST ENABLES
+# A gate that synthesis inferred has its test enable tied low. It goes to scan_en, so that shift clocks
+# every flop behind it; the gates that the RTL places have scan_en there already.
+set enabled 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
+    set iterm [$inst findITerm $clock_gate_test_pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "NULL" && [llength [$net getBTerms]]} continue
+        $iterm disconnect
+    }
+    $iterm connect $scan_enable
+    incr enabled
+}
+puts "SCAN test enable of $enabled inferred clock gates on $scan_enable_port"
+
 # CHECK
 set plain {}
 foreach cell [all_registers -cells] {

@@ -91,6 +91,8 @@ set scan_out_gate sg13g2_and2_1
 set scan_fanout 8
 set sync_first_stage {*sync_stage1*}
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_test_pin SCE        ;# test enable of the gates that have one
+set clock_gate_clock_pin CLK
 
 # PLACEMENT
 set place_density 0.62

@@ -57,6 +57,10 @@ proc remove_delay {buffer pin} {
     set feed [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
     set spare [get_nets -of_objects $pin]
     set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin name]]
+    # Further up a chain of delay cells the cell and its feed are still held; the trim holds what stays
+    # again at its end.
+    unset_dont_touch $feed
+    unset_dont_touch $buffer
     $iterm disconnect
     $iterm connect [$block findNet [get_full_name $feed]]
     delete_instance $buffer
