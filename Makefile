@@ -8,11 +8,13 @@ include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
 include eco/rev2/rev2.mk
+include lp/lp.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/fdl.toml
 ECO_CONFIG ?= signoff/fdl_eco.toml
 REV2_CONFIG ?= signoff/fdl_rev2.toml
+LP_CONFIG ?= signoff/fdl_lp.toml
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: all bench early signoff release-check ci model scan-shift xcheck
@@ -36,24 +38,26 @@ scan-shift: $(PNR_DIR)/final.odb
 xcheck:
 	tools/xcheck.sh . build/xcheck
 
-# The whole sign-off of the three levels, on a clean build of every stage, with the project's own checks
-# and the equivalence proofs of the three routed netlists. SIGNOFF_JOBS runs go side by side; one run of
+# The whole sign-off of the four levels, on a clean build of every stage, with the project's own checks
+# and the equivalence proofs of the four routed netlists. SIGNOFF_JOBS runs go side by side; one run of
 # this design takes up to about 20 GB, so two fit the 47 GB build machine. Every run goes ahead, and the
 # target fails if any fails.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LEVELS = fdl fdl_eco fdl_rev2
+SIGNOFF_LEVELS = fdl fdl_eco fdl_rev2 fdl_lp
 SIGNOFF_ARGS_fdl = $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final
 SIGNOFF_ARGS_fdl_eco = $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final
 SIGNOFF_ARGS_fdl_rev2 = $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final
+SIGNOFF_ARGS_fdl_lp = $(LP_CONFIG) -D layout=$(LP_PNR_DIR)/final -D start=$(REV2_LAYOUT_DIR)/final
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix release-,$(SIGNOFF_LEVELS))
 
 signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers check-topmetal2 clock-report \
-        scan-shift xcheck eco eco-check rev2-views rev2-picture rev2-check
+        scan-shift xcheck eco eco-check rev2-views rev2-picture rev2-check lp-views lp-picture lp-lef lp-check
 	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_DIR=build/synth/equiv_routed
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=build/synth/equiv_eco
 	$(MAKE) rev2-equiv
+	$(MAKE) lp-equiv
 	mkdir -p build/signoff
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 

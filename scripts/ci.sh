@@ -24,6 +24,14 @@ step() {
 step "reference model"
 python3 -m unittest model/test_model.py
 
+# LOW-POWER STEPPING: SYNTHESIS AND PROOF
+# These run beside the other levels, on cores of their own, and are waited for at the end.
+LP_DIR=build/lp
+mkdir -p $LP_DIR
+step "low-power stepping: gated synthesis and its proof, started in the background"
+( make rev2-src lp-synth && make lp-equiv-synth ) > $LP_DIR/ci_synth.log 2>&1 &
+lp_synth_job=$!
+
 # RTL AND BENCH
 step "sign-off: lock, design, bench, coverage, mutants"
 $SIGNOFF run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -70,6 +78,17 @@ make $REV2_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 step "revision 2: layout reports and instance share"
 make rev2-check-reports rev2-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 
+# LOW-POWER STEPPING: PLACEMENT AND EARLY SIGN-OFF
+# Its pins come from revision 2's layout, so it starts here, beside the proofs below.
+step "low-power stepping: placement and early sign-off, started in the background"
+( wait_for_synth() { while kill -0 $lp_synth_job 2> /dev/null; do sleep 5; done; }
+  wait_for_synth
+  make lp-place PNR_CPUS=6-11 -o build/lp/synth/fdl.v \
+      && make lp-check-floorplan-placed \
+      && $SIGNOFF run signoff/fdl_lp.toml --early $LP_DIR/pnr/3_place.def --out build/signoff/ci-lp-early ) \
+    > $LP_DIR/ci_place.log 2>&1 &
+lp_place_job=$!
+
 # EQUIVALENCE
 step "equivalence of the synthesized netlist"
 if ! make equiv; then
@@ -98,6 +117,18 @@ if ! make rev2-equiv PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR; then
     echo "equivalence of revision 2's netlist failed, a miss listed in signoff/pending"
     listed+=(equiv_rev2)
 fi
+
+step "low-power stepping: gated synthesis and its proof"
+status=0
+wait $lp_synth_job || status=$?
+tail -n 25 $LP_DIR/ci_synth.log
+test $status -eq 0 || { echo "low-power stepping: synthesis or its proof failed"; exit 1; }
+
+step "low-power stepping: placement, floorplan check and early sign-off"
+status=0
+wait $lp_place_job || status=$?
+tail -n 25 $LP_DIR/ci_place.log
+test $status -eq 0 || { echo "low-power stepping: placement or early sign-off failed"; exit 1; }
 
 echo
 echo "ci: $(( $(date +%s) - started )) s"
