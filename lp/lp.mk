@@ -116,8 +116,9 @@ lp-lef: lp
 # The synthesized netlist against the patched RTL, and the floorplan and scan check of the placement
 # alone, for CI.
 .PHONY: lp-equiv-synth lp-check-floorplan-placed
+# The make below sees the patched files as its RTL, so it must not remake the netlist from them.
 lp-equiv-synth: lp-synth $(REV2_SRC)/applied
-	$(MAKE) --no-print-directory equiv RTL_FILES="$(REV2_RTL_FILES)" EQUIV_NETLIST=$(LP_SYNTH_DIR)/fdl.v \
-	    EQUIV_STAGES=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(LP_DIR)/equiv_synth
+	$(MAKE) --no-print-directory -o $(LP_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(REV2_RTL_FILES)" \
+	    EQUIV_NETLIST=$(LP_SYNTH_DIR)/fdl.v EQUIV_STAGES=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(LP_DIR)/equiv_synth
 lp-check-floorplan-placed: lp-place
 	$(LP_MAKE) -o $(LP_PNR_DIR)/3_place.odb check-floorplan
