@@ -30,6 +30,13 @@ LP_FLOW_VARS = PNR_DIR=$(LP_PNR_DIR) PLACE_DB=$(LP_PNR_DIR)/3_place.odb SYNTH_NE
     CTS_MERGE_GATES=16 CTS_SPINE_BRANCHES=1 PORT_ARRIVAL_REFERENCE=$(REV2_LAYOUT_DIR) \
     FINAL_FROM=5_repair2 $(LP_FLOW_EXTRA)
 LP_FLOW_EXTRA ?=
+
+# fdl_rev2's clock reports in mode func, which the routed repair and the arrival check read. The report
+# script reads one constraint file, so the base is read; the ECO revision's file changes only the hold
+# uncertainty and the data transition limit, which move no arrival. They are named before the rules
+# that need them, since make reads a rule's prerequisites where it stands.
+REV2_CLOCK_REPORTS = $(foreach corner,slow fast,$(REV2_LAYOUT_DIR)/6_clock_tree_$(corner)_func.rpt)
+LP_PORT_ARRIVAL_LIMIT ?= 0.050
 LP_MAKE = $(MAKE) --no-print-directory $(LP_FLOW_VARS)
 
 .PHONY: lp lp-synth lp-place lp-cts lp-global-route lp-views lp-picture
@@ -75,11 +82,7 @@ lp-scan-shift: lp
 lp-clock-report: lp
 	$(LP_MAKE) -o $(LP_PNR_DIR)/final.odb clock-report
 
-# fdl_rev2's clock tree in mode func is the reference for fdl_lp's port registers. The report script
-# reads one constraint file, so the base is read; the ECO revision's file changes only the hold
-# uncertainty and the data transition limit, which move no arrival.
-REV2_CLOCK_REPORTS = $(foreach corner,slow fast,$(REV2_LAYOUT_DIR)/6_clock_tree_$(corner)_func.rpt)
-LP_PORT_ARRIVAL_LIMIT ?= 0.050
+# fdl_rev2's clock tree in mode func is the reference for fdl_lp's port registers (rule below).
 
 rev2-clock-report: $(REV2_CLOCK_REPORTS)
 
