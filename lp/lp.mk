@@ -59,10 +59,12 @@ lp-global-route: lp-cts
 	$(LP_MAKE) global_route
 lp: lp-synth $(REV2_LAYOUT_DIR)/final.def $(REV2_CLOCK_REPORTS)
 	$(LP_MAKE) finish
+# The views and the picture are named file by file: in the level's own make, the targets views and
+# picture also carry the other levels' views, which would be rebuilt on this level's layout.
 lp-views: lp
-	$(LP_MAKE) views
+	$(LP_MAKE) $(LP_PNR_DIR)/final.gds $(LP_PNR_DIR)/final_slow.lib $(LP_PNR_DIR)/final_fast.lib
 lp-picture: lp
-	$(LP_MAKE) picture
+	$(LP_MAKE) $(LP_PNR_DIR)/final.png
 
 # CHECKS
 # The project's checks of the released flow, run on this level's layout in a make of their own.
