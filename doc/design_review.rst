@@ -143,3 +143,43 @@ The plan of revision 2 (level fdl_rev2, the DROPS count) was reviewed in the sam
      - medium
      - The new registers join the nearest of chains 0 to 14.
      - The floorplan and scan check, and the scan shift simulation, of the revision's routed netlist. Release build: 70 of 70, and 16 chains with 8,846 flops shift; the new registers are on chains 2, 3 and 4.
+
+Low-power stepping
+------------------
+
+The plan of the low-power stepping (level fdl_lp, revision 2 laid out again with inferred clock gates) was reviewed in the same way. The last column names the check or run that covers each finding, with its result on trial lp-7, the layout that the flow builds (runs/lp.rst and runs/signoff_lp.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - An inferred gate on a bank behind a MAC group's gate puts a second gate in series on the deepest branch of the clk tree, which is already 54% over its floor. The latest register of release 1.1 is a group partial-sum register at 2.125 ns at the slow corner, and a second gate adds 0.45 to 0.58 ns to it.
+     - high
+     - No gate stands in series behind a MAC group or SRAM gate. A bank whose clock is already gated in its module keeps its enable multiplexer.
+     - The clock report of fdl_lp against that of fdl_rev2 (``make lp-clock-report``), and the netlist, in which the CLK pin of every inferred gate must be on the ungated tree. lp-7: every inferred gate hangs on the ungated tree. The latest register comes at 2.300 ns against fdl_rev2's 2.122 ns, because the gated branches are balanced to the groups' deepest one, not because of a gate in series.
+   * - R19
+     - The 871 port registers are among the first banks to gate. A slgcp_1 over a leaf of 8 flops takes 0.33 ns at the slow corner, against 0.18 ns for a buf_8 leaf, which moves their mean clock arrival by 0.15 ns. The link delays are timed from that mean, so fdl_lp would no longer drop in for fdl_rev2.
+     - high
+     - The registers on port paths keep their mean clock arrival within 50 ps of fdl_rev2's at the slow and the fast corner.
+     - ``scripts/compare_port_arrival.py`` on the clock reports of both levels (``make lp-port-arrival``), which fails on a mean more than 50 ps from fdl_rev2's. lp-7: clk +38 ps slow and -12 ps fast, hclk -4 and 0 ps. The first layouts missed by 72 ps and more, and the fix that followed is in runs/lp.rst.
+   * - R20
+     - The slgcp_1 has drive 1. On eight flop clock pins and 70 um of wire it reaches 146 ps at the typical corner, against the 150 ps that sign-off allows at clock pins.
+     - high
+     - A gate drives leaf buffers or at most five flops.
+     - Sign-off's clocks check, and the project's clock-slew check on the layout of fdl_lp (``make lp-check-clock-slew``). lp-7: 130.6 ps at the clock pins at the typical corner, and 0.483 ns at most at any tree pin at the slow corner.
+   * - R21
+     - The power goal named sign-off's power_mw, but the run that gives it (the workload, its window and the corner) was outside the lock, so the goal could be met on another run than the one it was set on.
+     - high
+     - The locked limits of fdl_lp name the power run, which is the bench's workload run on its steady window, in mode func at the typical corner.
+     - The lock and power checks in the sign-off of fdl_lp. lp-7: both pass, 89.49 mW against 89.9 mW.
+   * - R22
+     - The plan carried "every other target of fdl_rev2". That included its ECO bars, the share of changed instances and the kept placement and clock tree, which a layout built anew cannot hold.
+     - medium
+     - The carried targets are named: setup and hold in every mode and corner, data and clock transition, hold cells under 2%, IR drop, step time and latency, outline, DRC, LVS, antennas, full scan in 16 chains, and equivalence. The SRAM read captures count among the gating candidates, since their enable is a registered flag.
+     - The column of fdl_lp in the targets table of the README, section Status, which names no ECO bar.

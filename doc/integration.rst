@@ -6,7 +6,7 @@ The chip's network solver carries four copies of ``fdl``. Each is the same harde
 Revisions
 ---------
 
-The block is handed over at three levels. fdl and fdl_eco are revision 1 and have the same RTL and function. fdl_rev2 is revision 2, a functional ECO of fdl_eco that adds the DROPS register (Interface document, section Revisions). All three have the same macros, pins, outline, power grid and clock-tree buffers.
+The block is handed over at four levels. fdl and fdl_eco are revision 1 and have the same RTL and function. fdl_rev2 is revision 2, a functional ECO of fdl_eco that adds the DROPS register (Interface document, section Revisions). These three have the same macros, pins, outline, power grid and clock-tree buffers. fdl_lp is revision 2 laid out again with clock gates for lower power, on the same die, macro places, pins and power grid, with a clock tree and cells of its own.
 
 ===========  ========  ==========  =========================================================================
 Level        Revision  ID          Use
@@ -16,13 +16,27 @@ fdl_eco      1         0x46440102  the ECO on the base's routed database: hold u
                                    corners and data-net transition 0.8 ns, for the chip's full-chip
                                    variation figures and the reliability review
 fdl_rev2     2         0x46440202  fdl_eco with DROPS at 0x0028, under fdl_eco's 60 ps and 0.8 ns
+fdl_lp       2         0x46440202  fdl_rev2's function and footprint with inferred clock gates, laid out
+                                   again under fdl_eco's 60 ps and 0.8 ns, for lower power
 ===========  ========  ==========  =========================================================================
 
 The ID values are those at GROUPS = 2, and software tells the revisions apart by bits [15:8] without the core.
 
-The chip should use fdl_rev2, which is signed off in release 1.1. fdl_eco stays available for a chip that needs revision 1. fdl_eco differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``.
+The chip should use fdl_lp once release 1.2 is declared, and fdl_rev2 of release 1.1 until then. fdl_lp has passed a whole sign-off of its own, but the release's clean sign-off of all four levels has not been completed (README, section Status). It drops into fdl_rev2's place without a change to the chip's floorplan, and it draws about 10 mW less per copy (section Low-power stepping below). fdl_eco stays available for a chip that needs revision 1. fdl_eco differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``.
 
 fdl_rev2 adds 16 count registers and 150 logic cells beside the core registers, the ingress and the AHB decode, with their repair buffers and hold cells, and keeps every start cell in its place. The count registers hang on existing leaves of the ``clk`` tree, so the tree's buffers and the insertion delays below stay as they are. Its change list is ``changes.rpt`` in ``build/rev2/layout`` (``make rev2-changes``): 206 instances added and 5 resized in place, 0.21% of fdl_eco's 102,039, in the release build of commit b82fc06. The equivalence tool proves its routed netlist equal to the patched RTL (``make rev2-equiv``), in CI and in ``make signoff``. runs/rev2.rst gives the change list's first lines and the equivalence result. The figures of every level, and the commit and run that made them, are in the README, runs/eco.rst, runs/rev2.rst and runs/signoff_release11.rst.
+
+Low-power stepping
+~~~~~~~~~~~~~~~~~~
+
+fdl_lp has fdl_rev2's RTL, registers, ID and bench, and the equivalence tool proves its routed netlist equal to revision 2's patched RTL (``make lp-equiv``), in CI and in ``make signoff``. What differs for the chip:
+
+* Power. Sign-off's power on the bench's steady workload at the typical corner is 89.49 mW per copy, against 99.90 mW for fdl_rev2, so the four copies draw about 42 mW less. The breakdown of both levels is in runs/power.rst.
+* Clock tree and insertion delays. The tree is built anew with 155 inferred clock gates beside the 12 of the RTL, so the insertion delays below differ from fdl_rev2's. The registers on the solver links keep fdl_rev2's mean clock arrival within 50 ps at the slow and the fast corner (``make lp-port-arrival``), so the links' budgets carry over. In shift every gate is open, because its test enable is scan_en.
+* Timing views. The Liberty views change within that window of arrival. They are written from the same constraints as the other levels'.
+* Abstract. The LEF equals fdl_rev2's in size, pins, pin shapes and obstructions (``make lp-lef``). Only the antenna figures of 402 pins differ, because the wires behind them changed; the list is ``lef_compare.rpt`` in ``build/lp/pnr``.
+
+The footprint, the power feed and the IR-drop figure's feed points are those of fdl_rev2.
 
 Clocks
 ------
@@ -48,6 +62,17 @@ clk    slow    1.676 to 2.125   1.356 to 1.523     871, spread 0.126      8,741,
 clk    fast    0.738 to 1.049   0.603 to 0.662     871, spread 0.135      8,741, spread 0.311
 hclk   slow    0.466 to 0.472   none               89, spread 0.006       89, spread 0.006
 hclk   fast    0.199 to 0.203   none               89, spread 0.004       89, spread 0.004
+=====  ======  ===============  =================  =====================  ==========================
+
+fdl_lp's tree gives these delays (``make lp-clock-report`` on trial lp-7, extracted). Its port registers' mean arrival, which the link budgets count from, is 1.874 ns at the slow corner and 0.837 ns at the fast one, against fdl_rev2's 1.836 and 0.849 ns.
+
+=====  ======  ===============  =================  =====================  ==========================
+Clock  Corner  Registers (ns)   SRAMs (ns)         Port registers, func   Port registers, shift
+=====  ======  ===============  =================  =====================  ==========================
+clk    slow    1.730 to 2.300   1.320 to 1.518     871, spread 0.525      8,757, spread 0.570
+clk    fast    0.755 to 1.141   0.591 to 0.703     871, spread 0.319      8,757, spread 0.386
+hclk   slow    0.453 to 0.470   none               89, spread 0.017       89, spread 0.017
+hclk   fast    0.196 to 0.206   none               89, spread 0.010       89, spread 0.010
 =====  ======  ===============  =================  =====================  ==========================
 
 Each SRAM is clocked about 0.45 ns ahead of the registers around it, which the read paths need.
@@ -77,7 +102,7 @@ Sixteen scan chains: chains 0 to 14 on ``clk``, chain 15 on ``hclk``. scan_en mu
 Hand-off views
 --------------
 
-``make views`` builds, from a clean checkout, the views below for each level: the base's in ``build/pnr/``, the ECO revision's in ``build/eco/`` and revision 2's in ``build/rev2/layout/``. Nothing built is committed.
+``make views`` builds, from a clean checkout, the views below for each level: the base's in ``build/pnr/``, the ECO revision's in ``build/eco/``, revision 2's in ``build/rev2/layout/`` and the low-power stepping's in ``build/lp/pnr/``. Nothing built is committed.
 
 ======================  ====================================================================
 View                    Content
@@ -91,7 +116,7 @@ final_slow.spef         parasitics at the slow corner (final_fast.spef at the fa
 final.sdc               constraints of mode func (final_shift.sdc those of mode shift)
 ======================  ====================================================================
 
-The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output. The models of fdl_eco and fdl_rev2 are written from the same constraints as the base's, since a model carries no clock uncertainty, and their SDC files hold the 60 ps and 0.8 ns.
+The timing models are written from constraints without driving cells, one corner a session, so that the fast view does not take the slow corner's clock-to-output. The models of fdl_eco, fdl_rev2 and fdl_lp are written from the same constraints as the base's, since a model carries no clock uncertainty, and their SDC files hold the 60 ps and 0.8 ns.
 
 Models behind the figures
 -------------------------

@@ -191,7 +191,7 @@ The testbench prints ``FIGURE step_cycles N`` and ``FIGURE latency_cycles N``, e
 Revisions
 ---------
 
-The unit has two revisions, built at three levels. Each later level is an ECO on the routed database of the level before it.
+The unit has two revisions, built at four levels. fdl_eco and fdl_rev2 are each an ECO on the routed database of the level before them, and fdl_lp lays revision 2 out again for power (section Low-power stepping fdl_lp).
 
 ===========  ========  =========  ==============================================================
 Level        Revision  ID[15:8]   Change
@@ -200,6 +200,8 @@ fdl          1         0x01       the base layout
 fdl_eco      1         0x01       hold and transition repair to the limits of the Physical plan,
                                   with the function of fdl
 fdl_rev2     2         0x02       the dropped-step count DROPS, under the limits of fdl_eco
+fdl_lp       2         0x02       revision 2 with inferred clock gates, laid out again on the
+                                  footprint of fdl_rev2
 ===========  ========  =========  ==============================================================
 
 fdl_eco may add, resize, move or remove at most 3% of the instances of fdl, and fdl_rev2 at most 0.5% of those of fdl_eco, fill cells and SRAMs aside. fdl_rev2 moves and removes no cell of fdl_eco and keeps its clock tree's buffers and their places.
@@ -207,3 +209,94 @@ fdl_eco may add, resize, move or remove at most 3% of the instances of fdl, and 
 Ports, link timing, latency, step time, the other registers and the outcome of every other access are the same in both revisions. The released RTL is that of revision 1. The RTL of revision 2 is made from it by a patch that the build applies to a copy, and its synthesized netlist is a fresh synthesis of the patched RTL.
 
 DROPS lives in the core registers and counts the same one-cycle frame-error event that sets STATUS.FRAME_ERR. Its fields, reset and access are in the Interface document, section Register map. A run start clears it and takes precedence over a drop in the same cycle, although the two cannot meet, because no beat is taken while the run is stopped. Its registers are clocked from leaves of the ungated ``clk`` tree, as the core registers are, because a malformed step can arrive while the clocks of the MAC groups are stopped (for example while the array waits for beat 3). They join the nearest of scan chains 0 to 14, and not chain 15, which holds ``hclk``.
+
+Low-power stepping fdl_lp
+-------------------------
+
+fdl_lp is revision 2 implemented again to draw less power. Its function, registers and ID (0x46440202) are those of fdl_rev2, and it is built from the same patched sources. It takes the place of fdl_rev2 on the chip's floorplan, so it keeps fdl_rev2's die, macro places, pin shapes and pin order, and power grid. Cells, placement and the clock tree are built anew by the released flow on the released floorplan scripts, with the pins drawn from fdl_rev2's final layout and under the constraints of fdl_eco (60 ps hold uncertainty, 0.8 ns data transition).
+
+The power goal is sign-off's power_mw at the typical corner, over the steady window of the bench's workload run, of at most 89.9 mW, which is 10% under fdl_rev2's 99.90 mW. We aim for 85 mW. The other targets are those of fdl_rev2 that a new layout can hold, as listed in the Design review under finding R22. Layout results are recorded in the run record of fdl_lp and in the run record Power by part, section Layout trials.
+
+Gated banks
+~~~~~~~~~~~
+
+Clocking takes most of fdl_rev2's power. Its flops draw 44.6 mW and its clock tree 23.7 mW, against 18.3 mW for the SRAMs and 12.9 mW for all other logic (run record Power by part). The 5,160 flops of the MAC groups are already behind their groups' gates. The other 3,597 flops on clk hang on the ungated tree, and 2,641 of them already load through an enable. Those banks are gated, because a gate can take over their enable without a change to the RTL.
+
+Synthesis infers a clock gate on every bank of at least 2 and at most 5 register bits that share one load enable. A wider bank is split into several such groups, each with its own gate, because the gate's drive and the library's fanout limit allow no more. Before the clock tree is built, the layout joins the gates of one enable again where together they clock more than 16 flops: one gate stays, every flop of the enable hangs on its output, and the tree builder builds leaf buffers behind it, as it does behind a MAC group's gate. Such a branch is balanced as a whole, and its leaf buffers stop with the gate. The rule applies to hclk as well, where it finds few banks. The candidates, with their size in fdl_rev2, are:
+
+==============  ================================================  =====
+Unit            Banks                                             Flops
+==============  ================================================  =====
+u_ingress       sample banks current_a, current_b, voltage_a,       576
+                voltage_b
+u_combiner      wave_banks                                          576
+u_history       SRAM read captures                                  288
+u_wave_former   write_data                                          288
+u_egress        held words held_a, held_b                           288
+u_coef          SRAM read captures                                  216
+others          smaller banks, u_core_regs.tau (54) the largest     409
+Total                                                             2,641
+==============  ================================================  =====
+
+The SRAM read captures are gated too, since their enable is a registered flag (``capture``, set in the cycle of the access) and so reaches the gate a whole cycle ahead. Note that the coefficient captures load in 504 of the 640 cycles of a workload step (79%), just under the 81% at which a 5-bit gate stops paying, so their gates save little. The history captures load in 167 cycles of a step (26%), and the ingress sample banks once a step.
+
+These banks keep their clock ungated:
+
+* banks without a load enable, 956 flops, the largest being u_combiner.inputs (384), u_coef.taps (216), u_combiner.sums (140) and u_history.samples (96), because a gate there needs an enable in the RTL, which stays as revision 2's,
+* the MAC group banks behind each group's gate (``u_group.u_gate``), which keep their enable multiplexers, so that no gate stands in series behind another (Design review, R18),
+* single-bit registers, which are narrower than the least width below.
+
+The twelve gates of the RTL stay as they are, one per MAC group and one per SRAM.
+
+Minimum bank width
+~~~~~~~~~~~~~~~~~~
+
+A gate costs energy at its CLK pin in every cycle, and saves the clock energy of its flops in the cycles in which its enable is off. We read the typical Liberty, which sign-off's power run uses, at the 0.0966 ns slew index, and interpolate linearly between its load indices. The gate's load is taken as 15 fF, which is five flop clock pins (14.7 fF) and a short wire, and a leaf buffer's as 35 fF (eight clock pins and their wire). The GCLK entry grows by only 2% from 15 fF to 23.4 fF, so the share of wire matters little. Energies are per cycle, rise and fall added, and a clock pin of capacitance C costs C x (1.2 V)^2 a cycle.
+
+=========================================  ===================================  ========
+Term                                       Liberty entry                        fJ/cycle
+=========================================  ===================================  ========
+sg13g2_slgcp_1, CLK pin, every cycle       CLK internal power (7.33 + 7.22)        14.55
+sg13g2_slgcp_1, CLK pin, every cycle       CLK capacitance 4.98 fF                  7.17
+sg13g2_slgcp_1, GCLK edges while open      GCLK internal power from CLK, 15 fF     14.43
+sg13g2_sdfrbpq_1, clock pin, per flop      CLK internal power, !SCE, D = Q          21.11
+sg13g2_sdfrbpq_1, clock pin, per flop      CLK capacitance 2.94 fF                  4.23
+sg13g2_buf_8 leaf, one eighth, per flop    X internal power from A at 35 fF,       10.58
+                                           A capacitance 8.57 fF
+=========================================  ===================================  ========
+
+The flop's clock pin is read with the data held, as it is in a cycle in which the enable is off, and is the mean of Q = 1 (21.42 fJ) and Q = 0 (20.81 fJ). A flop thus saves 35.93 fJ in every cycle in which its gate is closed. A gate over n flops whose enable is on in a share p of the cycles pays for itself when
+
+  n x (1 - p) x 35.93 fJ  >=  21.72 fJ + p x 14.43 fJ.
+
+===============  ================  ======================
+Enable on-share  Break-even width  Least width
+===============  ================  ======================
+10%              0.72              1
+50%              1.61              2
+90%              9.66              10, none within 5 bits
+===============  ================  ======================
+
+Read the other way, a gate of 1, 2, 3, 4 or 5 bits costs power once its enable is on in more than 28%, 58%, 70%, 77% or 81% of the cycles. We set the least at 2 bits, the width for an enable on half the cycles, rounded up. The most of 5 bits comes from the clock-pin transition below.
+
+The flops' share of the leaf buffer is counted only in closed cycles here, and the gate carries no share of its own. If the gate is counted as the leaf buffer of its bits instead, with their share saved in every cycle and one share charged to the gate, the break-even widths are 1.0, 1.7 and 3.5 bits, and the least stays at 2. Left out are the wire between leaf and flops and the tree above the leaf, which would add to the saving, and the GATE pin and the enable multiplexers that a gate replaces, which depend on how often the enable changes rather than on how long it is on. The gate's leakage (0.42 nW) comes to 0.003 fJ a cycle.
+
+Gate cell and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every inferred gate is an sg13g2_slgcp_1, the only clock gate of the kit's library with a test enable, at drive 1.
+
+=====  ========================================================================
+Pin    Connection
+=====  ========================================================================
+CLK    a leaf of the ungated clk tree (hclk tree for an hclk bank)
+GATE   the bank's load enable
+SCE    scan_en, tied low by synthesis and connected by the layout's scan step
+GCLK   the clock pins of at most five flops, or the leaf buffers of a joined enable
+=====  ========================================================================
+
+In mode shift scan_en is high, so every gate is open and shift clocks every flop. In mode func the gate follows the load enable alone.
+
+A gate of a small bank stands on a leaf of the ungated tree, in place of the leaf buffer that would otherwise clock its bits. A joined gate stands higher in the ungated tree, with leaf buffers of its own. No gate is placed behind a MAC group or SRAM gate, so the deepest branch of the tree, that of the group registers, gains no second gate. A gate drives at most five flops, or leaf buffers, which keeps its output transition within the 150 ps that sign-off allows at clock pins at the typical corner. On eight flops and 70 um of wire it reaches about 146 ps (Design review, R20).
+
+In the first layouts the gated port registers came late against the rest of the tree, most at the slow corner, where the gate's delay grows more than a buffer's. Two steps hold them to fdl_rev2's arrival (Design review, R19). Joining the gates of one enable lets the tree builder balance their branches with the rest. After routing, where the port registers' mean arrival still lies late at the slow corner, gates in front of the latest of them are moved, one at a time, to a net of the ungated tree nearby whose clock arrives up to 0.25 ns earlier, while the fast corner stays within the limit. The run record of fdl_lp gives the trials.

@@ -366,3 +366,73 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.87, 2.93, 2.93
      - `release 1.1 <signoff_release11.rst>`_, `revision 2 <rev2.rst>`_
+   * - lp-1
+     - low-power stepping: revision 2's patched RTL with inferred gates (2 to 5 bits), the released flow on fdl_rev2's pins, 60 ps and 0.8 ns
+     - routed, power alone
+     - +0.157 (flow)
+     - 0
+     - +0.086 (60 ps)
+     - 1615 / 0
+     - 0
+     - 2.86
+     - `low-power stepping <lp.rst>`_, `power <power.rst>`_
+   * - lp-2
+     - lp-1 with tree branches along the spine on every net across a macro row
+     - routed
+     - +0.331 (flow)
+     - 0
+     - +0.059
+     - not read
+     - 0
+     - 2.86
+     - `low-power stepping <lp.rst>`_
+   * - lp-4
+     - spine branches only over 1,200 um, a repeater by a gate that drives one, port-register arrival step in the routed repair
+     - routed, power alone
+     - +0.086 (flow)
+     - 0
+     - +0.083
+     - not read
+     - 0
+     - 2.86
+     - `low-power stepping <lp.rst>`_
+   * - lp-5
+     - inferred gates of one enable joined over 16 flops before the tree
+     - routed, power alone
+     - +0.160 (flow)
+     - 0
+     - +0.092
+     - 1397 / 0
+     - 0
+     - 2.86
+     - `low-power stepping <lp.rst>`_
+   * - lp-6
+     - spine reach of 500 um for nets that feed leaves, arrival step on the ungated tree only
+     - routed, power alone
+     - +0.069 (flow)
+     - 0
+     - +0.089
+     - 1536 / 0
+     - 0
+     - 2.86
+     - `low-power stepping <lp.rst>`_
+   * - lp-7
+     - lp-6 with a second round of routed repair
+     - routed, 20 sign-off checks and power alone
+     - +0.196 (flow)
+     - 0
+     - +0.089
+     - 1536 / 0
+     - 0
+     - 2.86
+     - `low-power stepping <lp.rst>`_
+   * - fdl_lp sign-off
+     - lp-7's layout, whole sign-off with the lock compared, then the release check; a clean build of commit 30289f9 gave the same final DEF
+     - whole sign-off and release check of fdl_lp
+     - +0.196 (sign-off)
+     - 0
+     - +0.089 (60 ps)
+     - 1536 / 0
+     - 0
+     - 2.86
+     - `fdl_lp sign-off <signoff_lp.rst>`_, `low-power stepping <lp.rst>`_

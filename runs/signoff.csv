@@ -34,6 +34,23 @@ fdl_eco,setup_slack_ns,0.110775
 fdl_eco,synth_cells,81293
 fdl_eco,timed_endpoints,46982
 fdl_eco,wire_length_um,5.31948e+06
+fdl_lp,bench_activity_from_ns,1.10956e+06
+fdl_lp,bench_activity_to_ns,3.70585e+06
+fdl_lp,bench_latency_cycles,17
+fdl_lp,bench_step_cycles,520
+fdl_lp,cell_area_um2,1.4115e+06
+fdl_lp,core_area_um2,4.50496e+06
+fdl_lp,die_area_um2,4.57023e+06
+fdl_lp,excepted_endpoints,27429
+fdl_lp,exceptions,18
+fdl_lp,hold_slack_ns,0.088985
+fdl_lp,max_delays_ns,67.8125
+fdl_lp,period_ns,7.8125
+fdl_lp,power_mw,89.4907
+fdl_lp,setup_slack_ns,0.195902
+fdl_lp,synth_cells,76007
+fdl_lp,timed_endpoints,47559
+fdl_lp,wire_length_um,5.61509e+06
 fdl_rev2,bench_activity_from_ns,1.10956e+06
 fdl_rev2,bench_activity_to_ns,3.70585e+06
 fdl_rev2,bench_latency_cycles,17
