@@ -4,52 +4,64 @@
 
 ![Routed layout of fdl](doc/layout.png)
 
-The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout.
+The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement, and `doc/layout_lp.png` the low-power stepping fdl_lp from the clean build of commit 30289f9. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout.
 
 ## Status
 
-**Release 1.1 is commit b82fc06.** The three levels are signed off from one clean checkout of that commit:
+**Release 1.1 (commit b82fc06) is still the current release. Release 1.2 is not declared**, because its one clean `make signoff` of the four levels has not been completed.
 
-- `make signoff` rebuilt `fdl`, its ECO revision `fdl_eco` and revision 2 `fdl_rev2` from synthesis to GDS, built the hand-off views of all three, passed the project's own checks on the three layouts and the three equivalence proofs, and ended SIGNOFF PASS for `fdl` (28 checks), `fdl_eco` (29) and `fdl_rev2` (29), recording the figures of all three in `runs/signoff.csv`.
-- `signoff run --release` then passed on each level against that record: `fdl` 30 checks, `fdl_eco` 31, `fdl_rev2` 31.
+- The low-power stepping `fdl_lp` is implemented and has passed a whole sign-off of its own: SIGNOFF PASS fdl_lp, 30 checks passed, the lock compared (not applicable: rebuilt, levels, faults, record, whose record run wrote fdl_lp's figures into `runs/signoff.csv`). `signoff run --release` on the same layout gave SIGNOFF PASS fdl_lp, 31 checks passed against that record. The layout is trial lp-7 (`runs/lp.rst`), built in the working tree with the flow of commit 30289f9, and a clean build of that commit in a fresh clone reproduced it (its final DEF is the same file, byte for byte). Its frozen check compared ports, pins, pin order and outline with fdl_rev2's final DEF of the release 1.1 build.
+- A clean `make signoff` of the four levels was started twice. The first run, on commit c3f3cc9, stopped at fdl_lp's routed repair, because `make lp` did not list fdl_rev2's clock reports as prerequisites (fixed in b6a71ec). The second found that `make lp-views` rebuilt fdl_eco and fdl_rev2 on fdl_lp's layout as their base, because in fdl_lp's own make the target `views` also carries the other levels' views; it was stopped and its results discarded (fixed in 30289f9). In the same clone, at 30289f9, fdl_eco, fdl_rev2 and fdl_lp were then built again with every project check and the four proofs (every stage, every project check and the proofs of the fdl, fdl_eco and fdl_rev2 netlists passed; the proof of fdl_lp's routed netlist had not ended after 28 minutes and was stopped with the session). The whole sign-offs of fdl, fdl_eco and fdl_rev2 at this commit were not run in this session.
+- fdl, fdl_eco and fdl_rev2 keep release 1.1's figures. The flow's new steps are off for them, and the clean build of 30289f9 gave their flow reports and project checks as in release 1.1 (their final reports are the same files as in the release 1.1 build, and fdl_rev2's final DEF is the same file, byte for byte).
 
-The release build ran from a fresh clone with an empty build folder. The record runs could not find the lock's folder from where the clone lay and give `lock` as not applicable; the release runs compared it and passed. `runs/signoff_release11.rst` has the report lines of all six sign-off runs. Commits after b82fc06 change records and documents only.
+Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
 
-Release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stays as released and buildable: its record is `runs/signoff_release.rst`, and release 1.1 rebuilt both of its levels with the same figures.
+The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration. Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02 as a functional ECO on fdl_eco's routed database (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are: the RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy. The low-power stepping fdl_lp builds revision 2's patched copy again with clock gates inferred in synthesis, and lays it out with the released flow on fdl_rev2's die, macro places, pins and grid (`lp/`, records in `runs/lp.rst` and `runs/power.rst`). The chip should use fdl_lp (`doc/integration.rst`).
 
-The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration. Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02 as a functional ECO on fdl_eco's routed database (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are: the RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy.
+Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06. Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`).
 
-Figures are from the release build of commit b82fc06: the sign-off runs, the flow's reports and the project's checks in that build. For fdl and fdl_eco they equal those of release 1.0.
-
-| Target | Limit | fdl | fdl_eco | fdl_rev2 | Source |
-|---|---|---|---|---|---|
-| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | 520 | 520 | sign-off bench, RTL and gate netlists |
-| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | 17 | sign-off bench, RTL and gate netlists |
-| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | +0.100 ns (func, slow) | sign-off slack |
-| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | +0.094 ns at 60 ps (fast) | sign-off slack |
-| Data-net transition | 1.2 ns (fdl), 0.8 ns (fdl_eco, fdl_rev2) | 1.075 ns worst | 0.680 ns worst | 0.701 ns worst | sign-off electrical; `make eco-check`, `make rev2-check` for 0.8 ns |
-| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | 0.474 ns slow, 0.339 ns fast | `make check-clock-slew`, `eco-check`, `rev2-check` |
-| Hold cells | < 2% of cell area | 1.08% | 1.18% | 1.19% | `make check-hold-buffers`, `eco-check`, `rev2-check` |
-| Instances added, resized, moved or removed | fdl_eco 3% of fdl's 101,523; fdl_rev2 0.5% of fdl_eco's 102,039 | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | 211, 0.21% (206 added, 5 resized in place, none moved or removed) | `make eco-changes`, `make rev2-changes`, sign-off goals |
-| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | sign-off goal `die_area_um2` |
-| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | sign-off ir |
-| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | floorplan log, sign-off placement |
-| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
-| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | `make scan-shift`, `eco-check`, `rev2-check` |
-| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | `make equiv`, `make rev2-equiv` (team tool), sign-off equiv |
-| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | `make clock-report` |
-| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | routed repair report |
-| Power on the steady workload (typical corner) | none | 99.7 mW | 99.6 mW | 99.9 mW | sign-off power |
-| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | 99.8%, 99.0% (patched) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | 29 of 30, 19 of 20, the same 2 survivors | sign-off mutants |
-| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | - | `make bench-groups` in CI |
+| Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | Source |
+|---|---|---|---|---|---|---|
+| Power on the steady workload, typical corner | fdl_lp: at most 89.9 mW, aim 85 mW | 99.7 mW | 99.6 mW | 99.9 mW | 89.49 mW | sign-off power; `runs/power.rst` |
+| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | 520 | 520 | 520 | sign-off bench, RTL and gate netlists |
+| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | 17 | 17 | sign-off bench, RTL and gate netlists |
+| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | +0.100 ns (func, slow) | +0.196 ns (func, slow) | sign-off slack |
+| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | +0.094 ns at 60 ps (fast) | +0.089 ns at 60 ps (fast) | sign-off slack |
+| Data-net transition | 1.2 ns (fdl), 0.8 ns (the others) | 1.075 ns worst | 0.680 ns worst | 0.701 ns worst | 0.738 ns worst | sign-off electrical; `make eco-check`, `make rev2-check`, the lp flow's final report |
+| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | 0.474 ns slow, 0.339 ns fast | 0.483 ns slow, 0.369 ns fast | `make check-clock-slew`, `eco-check`, `rev2-check`, `lp-check` |
+| Port registers' mean clock arrival, func, against fdl_rev2 | fdl_lp: 50 ps at slow and fast | - | - | clk 1.836 / 0.849 ns, hclk 0.470 / 0.202 ns | clk +38 / -12 ps, hclk -4 / 0 ps (slow / fast) | `make lp-port-arrival` |
+| Hold cells | < 2% of cell area | 1.08% | 1.18% | 1.19% | 0.97% | `make check-hold-buffers`, `eco-check`, `rev2-check`, `lp-check` |
+| Instances added, resized, moved or removed | fdl_eco 3% of fdl's 101,523; fdl_rev2 0.5% of fdl_eco's 102,039; none for fdl_lp | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | 211, 0.21% (206 added, 5 resized in place, none moved or removed) | laid out anew | `make eco-changes`, `make rev2-changes`, sign-off goals |
+| Die, pins and pin order against fdl_rev2 | same | - | - | - | same (sign-off frozen: ports, pins, pin order, outline) | sign-off frozen |
+| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | sign-off goal `die_area_um2` |
+| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | 0.097% | sign-off ir |
+| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | 64.65% routed | floorplan log, sign-off placement |
+| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
+| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | 16 chains, 8,846 flops | `make scan-shift`, `eco-check`, `rev2-check`, `lp-check` |
+| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | not ended in the clean build (see below); routed equal to synthesized by sign-off, synthesized equal to the patched RTL by `lp-equiv-synth` | `make equiv`, `rev2-equiv`, `lp-equiv` (team tool), sign-off equiv |
+| Clock gates | fdl_lp: sg13g2_slgcp_1, test enable on scan_en, none behind a group or SRAM gate, at most 5 flops or leaf buffers | 12 (RTL) | 12 | 12 | 12 and 155 inferred (520 in synthesis, joined by enable) | synthesis report, `runs/lp.rst` |
+| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | 1.730 to 2.300 ns (67% over) | `make clock-report`, `lp-clock-report` |
+| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | 0.40 to 0.47 ns | routed repair report |
+| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | 99.8%, 99.0% (patched) | same RTL and bench as fdl_rev2 | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | 29 of 30, 19 of 20, the same 2 survivors | same RTL and bench as fdl_rev2 | sign-off mutants |
+| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | - | - | `make bench-groups` in CI |
 
 Sign-off's own timing is flat timing here, because the block is one level. The worst paths of release 1.0's base are in `runs/release_fdl_worst_setup.rpt` and `runs/release_fdl_worst_hold.rpt`, those of its ECO revision in `runs/release_fdl_eco_worst_setup.rpt` and `runs/release_fdl_eco_worst_hold.rpt`; release 1.1 gives the same layouts. fdl_rev2's worst setup path is the new count's carry chain (`runs/rev2.rst`).
 
 ### Open and not checked
 
+- Release 1.2 is not declared: the clean `make signoff` of the four levels and `make release-check` were not run to the end at the last commit (section Status). fdl_lp's own whole sign-off and release check stand in for its part.
+
+- fdl_lp meets the power goal of 89.9 mW by 0.41 mW and misses the aim of 85 mW. What is left lies in the banks without a load enable (u_combiner.inputs and sums, u_coef.taps, u_history.samples, 1,093 flops), in the MAC groups, whose gates are open for most of the workload, and in the setup repair's buffers, which draw 1.7 mW more than in fdl_rev2. Gating the first needs an enable in the RTL that the proof against revision 2 can follow, and that was not tried (`runs/lp.rst`).
+- fdl_lp's clk tree is not shorter than fdl_rev2's: the latest register comes at 2.300 ns at the slow corner against 2.122 ns. The port registers are held to fdl_rev2's mean arrival, and with them the depth of the tree.
+- fdl_lp's port registers are held to fdl_rev2's arrival by a step in the routed repair that moves gates in front of the latest of them to earlier nets of the ungated tree, judged on the extraction from before the moves. The margin at the slow corner is 12 ps of the 50 ps.
+- After fdl_lp's routing no cell was made smaller: power recovery on the routed database changed no cell in a trial, so the flow does not run it.
+- The proof's failing copy with one inferred gate's enable changed was made from the netlist of trial lp-1, not from the released one.
+- The equivalence tool's proof of fdl_lp's routed netlist against the patched RTL (`make lp-equiv`) had not ended after 28 minutes in the clean build, against 95 s for lp-1's netlist, and was stopped. The joined gates no longer match the synthesis's hints one for one, which is the likely cause and was not traced. Sign-off's equivalence check proves the routed netlist equal to the synthesized one, with every register's clock, and `make lp-equiv-synth` proves the synthesized netlist equal to the patched RTL; `make signoff` still runs `lp-equiv` and would fail on a time-out.
+- CI runs fdl_lp's synthesis, its proof, its placement, the floorplan check and early sign-off, but not its routing, which would take CI past 30 minutes. The whole flow runs in `make signoff`.
+
 - The clk tree reaches its registers 54% over the floor that the die's size, the MAC group's clock gate and four fanout levels set, against an aim of 20%. Three attempts are recorded in `runs/clock_tree.rst`, and the best is kept. It is 28% shorter than the tree it replaced.
-- The worst clock-net transition is 0.477 ns against 0.5 ns, at one leaf buffer behind a MAC group's clock gate.
+- The worst clock-net transition is 0.477 ns against 0.5 ns, at one leaf buffer behind a MAC group's clock gate, and 0.483 ns in fdl_lp.
 - Every leaf that clocks u_core_regs already has the eight sinks that the fanout limit allows, and the tree's buffers are frozen, so fdl_rev2's 16 count registers hang on the nearest other ungated clk leaves with a spare sink, on stubs of 300 to 730 um. Their skew (up to 0.4 ns between count bits) is why the count's carry chain is fdl_rev2's worst setup path.
 - fdl_rev2 keeps the 28 cells of the ID's old revision-bit logic in place with no register behind them, because no start cell may be removed.
 - The 60 ps hold uncertainty and 0.8 ns data transition of fdl_eco and fdl_rev2 are in their constraints, which sign-off's slack and electrical checks time against. The locked limits hold 40 ps and 1.2 ns, and a sign-off configuration cannot tighten them, so sign-off's own constraint check compares those constraints with the locked bars only. `make eco-check` and `make rev2-check` fail on a data transition over 0.8 ns.
@@ -59,7 +71,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - The router's checker skips some LEF58_ENCLOSURE rules, and held the clock nets that carry a non-default rule to the LEF's spacing, not to that rule's.
 - Two mutants survive: the MAC group clock-gate enable held on, and the bridge's host_valid left without reset. Neither shows at the ports. The first changes power alone, and the second leads to an outcome that the Interface document allows. The bridge's own assertion catches the second in the RTL bench, but the sign-off command simulates mutants without assertions (`tb/README.rst`).
 - Power is computed at the typical corner from activity without cell delays, so glitch power is left out.
-- The timing models of the three levels are abstracts at the slow and fast corners, without crosstalk.
+- The timing models of the four levels are abstracts at the slow and fast corners, without crosstalk.
 - `make signoff` runs two sign-offs at a time, because three side by side would not fit the build machine's 47 GB.
 
 ## RTL freeze
@@ -81,14 +93,16 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, and equivalence of the synthesized, routed, ECO and revision 2 netlists |
+| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, equivalence of the synthesized, routed, ECO and revision 2 netlists, and the low-power stepping's gated synthesis with its proof, placement, floorplan check and early sign-off |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
 | `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
 | `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
 | `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
-| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the three levels |
+| `make lp-synth`, `lp-place`, `lp`, `lp-views` | the low-power stepping: the gated synthesis of the patched RTL in `build/lp/synth`, and the flow on fdl_rev2's footprint in `build/lp/pnr` |
+| `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its routed and synthesized netlists against the patched RTL |
+| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the four levels |
 | `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
-| `make signoff` | rebuilds the three levels, runs the project's own checks, the three equivalence proofs and the whole sign-off of `fdl`, `fdl_eco` and `fdl_rev2`, `SIGNOFF_JOBS` runs side by side (2 by default, since one run takes up to about 20 GB), and records their figures in `runs/signoff.csv` |
+| `make signoff` | rebuilds the four levels, runs the project's own checks, the four equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2` and `fdl_lp`, `SIGNOFF_JOBS` runs side by side (2 by default, since one run takes up to about 20 GB), and records their figures in `runs/signoff.csv` |
 | `make release-check` | `signoff run --release` on each level, `SIGNOFF_JOBS` side by side, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
@@ -99,7 +113,7 @@ A release is checked with `make release-check` after `make signoff`, because the
 - `doc/specification.rst`: the function, schedule, memories, clocking, resets and the physical plan.
 - `doc/interface.rst`: ports, link framing, register map and every race outcome.
 - `doc/floorplan.rst`: outline, macro rows, bands, grid, pins and clock tree, with their derivation.
-- `doc/integration.rst`: the three levels, clocks and insertion delays, resets, power feed, test and hand-off views for the chip.
+- `doc/integration.rst`: the four levels and which one to use, clocks and insertion delays, resets, power feed, test and hand-off views for the chip.
 - `doc/design_review.rst`: review findings and the test or run covering each.
 - `runs/`: the table of layout runs and the records of the runs that decided something, the release among them.
 - `tb/README.rst`: the testbench runs and checks. `model/README.rst`: the reference model.
