@@ -4,6 +4,10 @@ set -euo pipefail
 : "${GATESYN:?}" "${EQCHECK:?}" "${KIT:?}" "${DESIGN_GROUPS:?}" "${RTL_FILES:?}" "${EQUIV_NETLIST:?}" "${EQUIV_STAGES:?}"
 : "${EQUIV_DIR:?}" "${EQUIV_WALL_S:?}"
 RTL_INCLUDES=${RTL_INCLUDES:-}
+# With EQUIV_REFERENCE set to a netlist, the netlist is proved against it register by register (mode
+# strict) in place of the RTL; a layout that joins or moves clock gates is proved so against its own
+# synthesized netlist, which a proof of its own ties to the RTL.
+EQUIV_REFERENCE=${EQUIV_REFERENCE:-}
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below.
@@ -24,6 +28,9 @@ if grep -q 'sg13g2_sdf' "$EQUIV_NETLIST"; then
 fi
 
 # reference
+if [ -n "$EQUIV_REFERENCE" ]; then
+    test -s "$EQUIV_REFERENCE" || { echo "equiv: no reference netlist $EQUIV_REFERENCE" >&2; exit 1; }
+fi
 includes=()
 for folder in $RTL_INCLUDES; do
     includes+=(-I "$folder")
@@ -45,8 +52,18 @@ fi
 
 # netlist
 cp "$EQUIV_NETLIST" "$work/in/net.v"
+drop=()
 if [ $scan = 1 ]; then
-    python3 - "$work/in/net.v" <<'EOF'
+    drop=("$work/in/net.v")
+fi
+if [ -n "$EQUIV_REFERENCE" ]; then
+    cp "$EQUIV_REFERENCE" "$work/in/gold.v"
+    if [ $scan = 1 ]; then
+        drop+=("$work/in/gold.v")
+    fi
+fi
+for path in "${drop[@]}"; do
+    python3 - "$path" <<'EOF'
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
@@ -61,23 +78,31 @@ if count != 1:
     sys.exit('equiv: no single declaration of the output scan_out')
 open(path, 'w').write(text)
 EOF
-fi
+done
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # job
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    if [ -n "$EQUIV_REFERENCE" ]; then
+        echo "  - ['in/gold.v', 'in/ref.v.boxes']"
+    else
+        echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    fi
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: 'fdl'"
     echo "verilog_design2_top: 'fdl'"
     echo "liberty_files: ['$stdcell_lib', '$sram_lib']"
-    echo "mode: replace"
-    echo "golden_x: $golden_x"
-    echo "coarse_cells: true"
+    if [ -n "$EQUIV_REFERENCE" ]; then
+        echo "mode: strict"
+    else
+        echo "mode: replace"
+        echo "golden_x: $golden_x"
+        echo "coarse_cells: true"
+        echo "hints: ['in/stages']"
+    fi
     echo "clock: ['clk', 'hclk']"
     echo "control_rule: off"
-    echo "hints: ['in/stages']"
     # Hints of clock gating or other moves name the keys that the job needs in their first lines.
     if [ -f "$work/in/stages/hints.lec" ]; then
         sed -n 's/^# the job needs \([a-z_]*: [a-z_]*\)$/\1/p' "$work/in/stages/hints.lec"
@@ -96,5 +121,5 @@ cd "$work"
 status=0
 "$EQCHECK" --config job.yaml > run.log 2>&1 || status=$?
 tail -n 20 run.log
-echo "equiv: eqcheck exit $status on $EQUIV_NETLIST (log in $work)"
+echo "equiv: eqcheck exit $status on $EQUIV_NETLIST against ${EQUIV_REFERENCE:-the RTL} (log in $work)"
 exit $status
