@@ -39,10 +39,10 @@ xcheck:
 	tools/xcheck.sh . build/xcheck
 
 # The whole sign-off of the four levels, on a clean build of every stage, with the project's own checks
-# and the equivalence proofs of the four routed netlists. SIGNOFF_JOBS runs go side by side; one run of
-# this design takes up to about 20 GB, so two fit the 47 GB build machine. Every run goes ahead, and the
-# target fails if any fails.
-SIGNOFF_JOBS ?= 2
+# and the equivalence proofs of the four routed netlists. SIGNOFF_JOBS runs go side by side; the build
+# machine's notes ask for one whole sign-off run at a time. Every run goes ahead, and the target fails
+# if any fails. With SIGNOFF_FLAGS=--release the runs compare with the record in place of writing it.
+SIGNOFF_JOBS ?= 1
 SIGNOFF_LEVELS = fdl fdl_eco fdl_rev2 fdl_lp
 SIGNOFF_ARGS_fdl = $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final
 SIGNOFF_ARGS_fdl_eco = $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final

@@ -104,10 +104,15 @@ lp-port-arrival: $(REV2_CLOCK_REPORTS) lp-clock-report
 lp-check: $(addprefix lp-,$(LP_CHECKS)) lp-xcheck lp-scan-shift lp-port-arrival
 
 # EQUIVALENCE
-# The routed netlist against revision 2's patched RTL, with the synthesis's hints for the inferred gates.
+# The routed netlist is proved against revision 2's patched RTL in two proofs: the synthesized netlist
+# against the RTL, with the synthesis's hints for the inferred gates (lp-equiv-synth), and the routed
+# netlist against the synthesized one, register by register. The layout joins inferred gates of one
+# enable, so the routed gates no longer match the hints one for one, and a direct proof of the routed
+# netlist against the RTL reached no verdict.
 .PHONY: lp-equiv
-lp-equiv: lp $(REV2_SRC)/applied
-	$(MAKE) --no-print-directory equiv RTL_FILES="$(REV2_RTL_FILES)" EQUIV_NETLIST=$(LP_PNR_DIR)/final.v \
+lp-equiv: lp lp-equiv-synth $(REV2_SRC)/applied
+	$(MAKE) --no-print-directory -o $(LP_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(REV2_RTL_FILES)" \
+	    EQUIV_NETLIST=$(LP_PNR_DIR)/final.v EQUIV_REFERENCE=$(LP_SYNTH_DIR)/fdl.v \
 	    EQUIV_STAGES=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(LP_DIR)/equiv
 
 # HAND-OFF
