@@ -29,7 +29,7 @@ fdl_rev2 adds 16 count registers and 150 logic cells beside the core registers, 
 Low-power stepping
 ~~~~~~~~~~~~~~~~~~
 
-fdl_lp has fdl_rev2's RTL, registers, ID and bench, and its synthesized netlist is proved equal to revision 2's patched RTL (``make lp-equiv-synth``, in CI) and its routed netlist equal to the synthesized one by the sign-off's equivalence check. The equivalence tool's direct proof of the routed netlist (``make lp-equiv``) did not end in the last build (README, section Open and not checked). What differs for the chip:
+fdl_lp has fdl_rev2's RTL, registers, ID and bench. Its routed netlist is proved equal to revision 2's patched RTL in two steps (``make lp-equiv``): the synthesized netlist against the patched RTL (``make lp-equiv-synth``, also in CI), and the routed netlist against the synthesized one, register by register. Sign-off's equivalence check also proves the routed netlist equal to the synthesized one. What differs for the chip:
 
 * Power. Sign-off's power on the bench's steady workload at the typical corner is 89.49 mW per copy, against 99.90 mW for fdl_rev2, so the four copies draw about 42 mW less. The breakdown of both levels is in runs/power.rst.
 * Clock tree and insertion delays. The tree is built anew with 155 inferred clock gates beside the 12 of the RTL, so the insertion delays below differ from fdl_rev2's. The registers on the solver links keep fdl_rev2's mean clock arrival within 50 ps at the slow and the fast corner (``make lp-port-arrival``), so the links' budgets carry over. In shift every gate is open, because its test enable is scan_en.

@@ -38,7 +38,7 @@ Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b8
 | Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | 64.65% routed | floorplan log, sign-off placement |
 | Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
 | Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | 16 chains, 8,846 flops | `make scan-shift`, `eco-check`, `rev2-check`, `lp-check` |
-| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | not ended in the clean build (see below); routed equal to synthesized by sign-off, synthesized equal to the patched RTL by `lp-equiv-synth` | `make equiv`, `rev2-equiv`, `lp-equiv` (team tool), sign-off equiv |
+| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | proved against the patched RTL in two steps: synthesized against the RTL, routed against synthesized, register by register | `make equiv`, `rev2-equiv`, `lp-equiv` (team tool), sign-off equiv |
 | Clock gates | fdl_lp: sg13g2_slgcp_1, test enable on scan_en, none behind a group or SRAM gate, at most 5 flops or leaf buffers | 12 (RTL) | 12 | 12 | 12 and 155 inferred (520 in synthesis, joined by enable) | synthesis report, `runs/lp.rst` |
 | Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | 1.730 to 2.300 ns (67% over) | `make clock-report`, `lp-clock-report` |
 | SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | 0.40 to 0.47 ns | routed repair report |
@@ -56,8 +56,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - fdl_lp's clk tree is not shorter than fdl_rev2's: the latest register comes at 2.300 ns at the slow corner against 2.122 ns. The port registers are held to fdl_rev2's mean arrival, and with them the depth of the tree.
 - fdl_lp's port registers are held to fdl_rev2's arrival by a step in the routed repair that moves gates in front of the latest of them to earlier nets of the ungated tree, judged on the extraction from before the moves. The margin at the slow corner is 12 ps of the 50 ps.
 - After fdl_lp's routing no cell was made smaller: power recovery on the routed database changed no cell in a trial, so the flow does not run it.
-- The proof's failing copy with one inferred gate's enable changed was made from the netlist of trial lp-1, not from the released one.
-- The equivalence tool's proof of fdl_lp's routed netlist against the patched RTL (`make lp-equiv`) had not ended after 28 minutes in the clean build, against 95 s for lp-1's netlist, and was stopped. The joined gates no longer match the synthesis's hints one for one, which is the likely cause and was not traced. Sign-off's equivalence check proves the routed netlist equal to the synthesized one, with every register's clock, and `make lp-equiv-synth` proves the synthesized netlist equal to the patched RTL; `make signoff` still runs `lp-equiv` and would fail on a time-out.
+- fdl_lp's routed netlist is proved against the patched RTL in two steps, not directly: the direct proof reached no verdict in 28 minutes, since the layout's joined gates no longer match the synthesis's hints one for one, and that was not traced further. The synthesized netlist is proved against the RTL with the hints, and the routed netlist against the synthesized one in mode strict, register by register, in 5 s (`tools/README.rst`). Both steps fail on a copy with one gate's enable moved.
 - CI runs fdl_lp's synthesis, its proof, its placement, the floorplan check and early sign-off, but not its routing, which would take CI past 30 minutes. The whole flow runs in `make signoff`.
 
 - The clk tree reaches its registers 54% over the floor that the die's size, the MAC group's clock gate and four fanout levels set, against an aim of 20%. Three attempts are recorded in `runs/clock_tree.rst`, and the best is kept. It is 28% shorter than the tree it replaced.
@@ -72,7 +71,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - Two mutants survive: the MAC group clock-gate enable held on, and the bridge's host_valid left without reset. Neither shows at the ports. The first changes power alone, and the second leads to an outcome that the Interface document allows. The bridge's own assertion catches the second in the RTL bench, but the sign-off command simulates mutants without assertions (`tb/README.rst`).
 - Power is computed at the typical corner from activity without cell delays, so glitch power is left out.
 - The timing models of the four levels are abstracts at the slow and fast corners, without crosstalk.
-- `make signoff` runs two sign-offs at a time, because three side by side would not fit the build machine's 47 GB.
+- `make signoff` runs one whole sign-off at a time, as the build machine's notes ask. Releases 1.0 and 1.1 ran two side by side.
 
 ## RTL freeze
 
@@ -99,11 +98,11 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 | `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
 | `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
 | `make lp-synth`, `lp-place`, `lp`, `lp-views` | the low-power stepping: the gated synthesis of the patched RTL in `build/lp/synth`, and the flow on fdl_rev2's footprint in `build/lp/pnr` |
-| `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its routed and synthesized netlists against the patched RTL |
+| `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its synthesized netlist against the patched RTL and of its routed netlist against the synthesized one |
 | `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the four levels |
 | `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
-| `make signoff` | rebuilds the four levels, runs the project's own checks, the four equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2` and `fdl_lp`, `SIGNOFF_JOBS` runs side by side (2 by default, since one run takes up to about 20 GB), and records their figures in `runs/signoff.csv` |
-| `make release-check` | `signoff run --release` on each level, `SIGNOFF_JOBS` side by side, on what the last `make signoff` built |
+| `make signoff` | rebuilds the four levels, runs the project's own checks, the four equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2` and `fdl_lp`, one at a time (`SIGNOFF_JOBS`, 1 by default), and records their figures in `runs/signoff.csv`; with `SIGNOFF_FLAGS=--release` it compares them with the record instead |
+| `make release-check` | `signoff run --release` on each level, one at a time, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
 A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
