@@ -125,7 +125,17 @@ lp-lef: lp
 
 # The synthesized netlist against the patched RTL, and the floorplan and scan check of the placement
 # alone, for CI.
-.PHONY: lp-equiv-synth lp-check-floorplan-placed
+# CI builds no routed netlist of this level, so it proves the placed netlist against the synthesized
+# one, the routed netlist's second step on the stage that CI reaches.
+$(LP_PNR_DIR)/3_place.v: flow/write_netlist.tcl $(LP_PNR_DIR)/3_place.odb
+	NETLIST_DB=$(LP_PNR_DIR)/3_place.odb NETLIST_OUT=$@ $(BACKEND_RUN) -log $(LP_PNR_DIR)/3_place_netlist.log \
+	    flow/write_netlist.tcl
+lp-equiv-placed: $(LP_PNR_DIR)/3_place.v $(REV2_SRC)/applied
+	$(MAKE) --no-print-directory -o $(LP_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(REV2_RTL_FILES)" \
+	    EQUIV_NETLIST=$(LP_PNR_DIR)/3_place.v EQUIV_REFERENCE=$(LP_SYNTH_DIR)/fdl.v \
+	    EQUIV_STAGES=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(LP_DIR)/equiv_placed
+
+.PHONY: lp-equiv-synth lp-equiv-placed lp-check-floorplan-placed
 # The make below sees the patched files as its RTL, so it must not remake the netlist from them.
 lp-equiv-synth: lp-synth $(REV2_SRC)/applied
 	$(MAKE) --no-print-directory -o $(LP_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(REV2_RTL_FILES)" \

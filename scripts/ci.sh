@@ -80,11 +80,12 @@ make rev2-check-reports rev2-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 
 # LOW-POWER STEPPING: PLACEMENT AND EARLY SIGN-OFF
 # Its pins come from revision 2's layout, so it starts here, beside the proofs below.
-step "low-power stepping: placement and early sign-off, started in the background"
+step "low-power stepping: placement, proof of the placed netlist and early sign-off, started in the background"
 ( wait_for_synth() { while kill -0 $lp_synth_job 2> /dev/null; do sleep 5; done; }
   wait_for_synth
   make lp-place PNR_CPUS=6-11 -o build/lp/synth/fdl.v \
       && make lp-check-floorplan-placed \
+      && make lp-equiv-placed PNR_CPUS=6-11 -o $LP_DIR/pnr/3_place.odb -o build/lp/synth/fdl.v \
       && $SIGNOFF run signoff/fdl_lp.toml --early $LP_DIR/pnr/3_place.def --out build/signoff/ci-lp-early ) \
     > $LP_DIR/ci_place.log 2>&1 &
 lp_place_job=$!
@@ -124,11 +125,11 @@ wait $lp_synth_job || status=$?
 tail -n 25 $LP_DIR/ci_synth.log
 test $status -eq 0 || { echo "low-power stepping: synthesis or its proof failed"; exit 1; }
 
-step "low-power stepping: placement, floorplan check and early sign-off"
+step "low-power stepping: placement, floorplan check, proof of the placed netlist and early sign-off"
 status=0
 wait $lp_place_job || status=$?
 tail -n 25 $LP_DIR/ci_place.log
-test $status -eq 0 || { echo "low-power stepping: placement or early sign-off failed"; exit 1; }
+test $status -eq 0 || { echo "low-power stepping: placement, its proof or early sign-off failed"; exit 1; }
 
 echo
 echo "ci: $(( $(date +%s) - started )) s"
