@@ -43,9 +43,9 @@ fi
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES 2> "$work/ref.log" \
     || { cat "$work/ref.log" >&2; exit 1; }
 
-# An x in the RTL lets the netlist take either value there.
+# An x in the RTL lets the netlist take either value there. A proof against a netlist has no x to read.
 golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
+if [ -z "$EQUIV_REFERENCE" ] && grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
     golden_x=dont_care
     echo "equiv: the RTL leaves values open, see $work/in/ref.findings; golden_x is dont_care"
 fi
