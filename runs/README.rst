@@ -436,3 +436,13 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.86
      - `fdl_lp sign-off <signoff_lp.rst>`_, `low-power stepping <lp.rst>`_
+   * - release 1.2
+     - commit 4debabb from a fresh clone and an empty build folder, the four levels; final DEFs the same files as release 1.1's and lp-7's
+     - release sign-off of fdl, fdl_eco, fdl_rev2 and fdl_lp, one at a time, against the record
+     - +0.172, +0.111, +0.100, +0.196 (sign-off)
+     - 0
+     - +0.099 (40 ps), +0.094, +0.094, +0.089 (60 ps)
+     - not read
+     - 0
+     - 2.87, 2.93, 2.93, 2.86
+     - `release 1.2 <signoff_release12.rst>`_

@@ -6,7 +6,7 @@ The whole sign-off of the low-power stepping ran on trial lp-7 (``runs/lp.rst``)
     signoff run signoff/fdl_lp.toml -D layout=build/lpx7/final \
         -D start=/var/cache/release11/build/rev2/layout/final --record --out build/signoff/fdl_lp
 
-A clean build of commit 30289f9 in a fresh clone gave the same final DEF, byte for byte, and passed the project's checks of fdl_lp (``make lp-check``: floorplan and scan, clock slew at every tree pin, hold cells, no TopMetal2, scan shift, the four-state check and the port registers' arrival). Its proof against the patched RTL (``make lp-equiv``) had not ended after 28 minutes, against 95 s for lp-1's netlist, whose 520 gates matched the synthesis's hints one for one, and was stopped with the session. The sign-off's equivalence check proves the routed netlist equal to the synthesized one, and ``make lp-equiv-synth`` proves the synthesized one equal to the patched RTL. The lock's folder lay beside the working tree, so ``lock`` was compared.
+A clean build of commit 30289f9 in a fresh clone gave the same final DEF, byte for byte, and passed the project's checks of fdl_lp (``make lp-check``: floorplan and scan, clock slew at every tree pin, hold cells, no TopMetal2, scan shift, the four-state check and the port registers' arrival). Its direct proof against the patched RTL had not ended after 28 minutes, against 95 s for lp-1's netlist, whose 520 gates matched the synthesis's hints one for one, and was stopped. ``make lp-equiv`` now proves the routed netlist in two steps: the synthesized netlist against the patched RTL with the hints (``make lp-equiv-synth``), and the routed netlist against the synthesized one register by register, which took 5 s on the netlists of that clean build (``tools/README.rst``). The lock's folder lay beside the working tree, so ``lock`` was compared.
 
 Whole run
 ---------
@@ -92,4 +92,4 @@ The release check ran with the same layout and start against the record just wri
 Not run
 -------
 
-The whole sign-offs of fdl, fdl_eco and fdl_rev2 were not run at commit 30289f9. Their flow reports and final databases in the clean build equal those of release 1.1, and release 1.2, one clean ``make signoff`` of the four levels with ``make release-check``, is not declared (README, section Status).
+The whole sign-offs of fdl, fdl_eco and fdl_rev2 were not run at commit 30289f9. Their flow reports and final databases in the clean build equal those of release 1.1. Release 1.2 was later declared at commit 4debabb, whose clean build gave this layout again and passed a release run of each of the four levels (``signoff_release12.rst``).

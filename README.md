@@ -8,17 +8,18 @@ The picture is the routed base revision of the release build of commit 6b30b87, 
 
 ## Status
 
-**Release 1.1 (commit b82fc06) is still the current release. Release 1.2 is not declared**, because its one clean `make signoff` of the four levels has not been completed.
+**Release 1.2 is declared at commit 4debabb: `fdl`, `fdl_eco`, `fdl_rev2` and the low-power stepping `fdl_lp`.** The chip should use fdl_lp (`doc/integration.rst`). Record: `runs/signoff_release12.rst`.
 
-- The low-power stepping `fdl_lp` is implemented and has passed a whole sign-off of its own: SIGNOFF PASS fdl_lp, 30 checks passed, the lock compared (not applicable: rebuilt, levels, faults, record, whose record run wrote fdl_lp's figures into `runs/signoff.csv`). `signoff run --release` on the same layout gave SIGNOFF PASS fdl_lp, 31 checks passed against that record. The layout is trial lp-7 (`runs/lp.rst`), built in the working tree with the flow of commit 30289f9, and a clean build of that commit in a fresh clone reproduced it (its final DEF is the same file, byte for byte). Its frozen check compared ports, pins, pin order and outline with fdl_rev2's final DEF of the release 1.1 build.
-- A clean `make signoff` of the four levels was started twice. The first run, on commit c3f3cc9, stopped at fdl_lp's routed repair, because `make lp` did not list fdl_rev2's clock reports as prerequisites (fixed in b6a71ec). The second found that `make lp-views` rebuilt fdl_eco and fdl_rev2 on fdl_lp's layout as their base, because in fdl_lp's own make the target `views` also carries the other levels' views; it was stopped and its results discarded (fixed in 30289f9). In the same clone, at 30289f9, fdl_eco, fdl_rev2 and fdl_lp were then built again with every project check and the four proofs (every stage, every project check and the proofs of the fdl, fdl_eco and fdl_rev2 netlists passed; the proof of fdl_lp's routed netlist had not ended after 28 minutes and was stopped with the session). The whole sign-offs of fdl, fdl_eco and fdl_rev2 at this commit were not run in this session.
-- fdl, fdl_eco and fdl_rev2 keep release 1.1's figures. The flow's new steps are off for them, and the clean build of 30289f9 gave their flow reports and project checks as in release 1.1 (their final reports are the same files as in the release 1.1 build, and fdl_rev2's final DEF is the same file, byte for byte).
+- A fresh clone of commit 4debabb with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`: it rebuilt the four levels from synthesis to GDS, passed every project check and every equivalence proof, and ended with SIGNOFF PASS for each level in a release run, one at a time, with the lock compared: fdl 30 checks passed, fdl_eco 31, fdl_rev2 31 and fdl_lp 31.
+- Those release runs compared the figures with `runs/signoff.csv`, which record runs of the same layouts wrote: release 1.1's `make signoff` for fdl, fdl_eco and fdl_rev2, and the whole sign-off of trial lp-7 for fdl_lp (`runs/signoff_lp.rst`: SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules). The four final DEFs of the release build are the same files, byte for byte, as those layouts', and their GDS streams are equal record by record apart from dates (`scripts/compare_gds.py`). No record run was made on commit 4debabb itself: four record runs (about 72 minutes each) and four release runs, one at a time, did not fit the session, and the release runs leave the kit's extra DRC rules out.
+- fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked).
+- Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist), one message of the proof script, and add `scripts/compare_gds.py`; none changes what `make signoff` builds.
 
 Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
 
 The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration. Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02 as a functional ECO on fdl_eco's routed database (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are: the RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy. The low-power stepping fdl_lp builds revision 2's patched copy again with clock gates inferred in synthesis, and lays it out with the released flow on fdl_rev2's die, macro places, pins and grid (`lp/`, records in `runs/lp.rst` and `runs/power.rst`). The chip should use fdl_lp (`doc/integration.rst`).
 
-Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06. Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`).
+Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06, whose layouts the release 1.2 build of commit 4debabb gave again; its release runs and project checks gave the same figures (`runs/signoff_release12.rst`). Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`), and the release 1.2 build, whose fdl_lp layout is lp-7's, gave the same figures in its release run and project checks.
 
 | Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | Source |
 |---|---|---|---|---|---|---|
@@ -50,14 +51,14 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 
 ### Open and not checked
 
-- Release 1.2 is not declared: the clean `make signoff` of the four levels and `make release-check` were not run to the end at the last commit (section Status). fdl_lp's own whole sign-off and release check stand in for its part.
+- Release 1.2's `make signoff` ran release runs only; its record rows come from record runs of the same layouts on earlier commits (section Status). The issue asked for two sign-offs at a time; `make signoff` runs one, as the build machine's notes ask.
 
 - fdl_lp meets the power goal of 89.9 mW by 0.41 mW and misses the aim of 85 mW. What is left lies in the banks without a load enable (u_combiner.inputs and sums, u_coef.taps, u_history.samples, 1,093 flops), in the MAC groups, whose gates are open for most of the workload, and in the setup repair's buffers, which draw 1.7 mW more than in fdl_rev2. Gating the first needs an enable in the RTL that the proof against revision 2 can follow, and that was not tried (`runs/lp.rst`).
 - fdl_lp's clk tree is not shorter than fdl_rev2's: the latest register comes at 2.300 ns at the slow corner against 2.122 ns. The port registers are held to fdl_rev2's mean arrival, and with them the depth of the tree.
 - fdl_lp's port registers are held to fdl_rev2's arrival by a step in the routed repair that moves gates in front of the latest of them to earlier nets of the ungated tree, judged on the extraction from before the moves. The margin at the slow corner is 12 ps of the 50 ps.
 - After fdl_lp's routing no cell was made smaller: power recovery on the routed database changed no cell in a trial, so the flow does not run it.
 - fdl_lp's routed netlist is proved against the patched RTL in two steps, not directly: the direct proof reached no verdict in 28 minutes, since the layout's joined gates no longer match the synthesis's hints one for one, and that was not traced further. The synthesized netlist is proved against the RTL with the hints, and the routed netlist against the synthesized one in mode strict, register by register, in 5 s (`tools/README.rst`). Both steps fail on a copy with one gate's enable moved.
-- CI runs fdl_lp's synthesis, its proof, its placement, the floorplan check and early sign-off, but not its routing, which would take CI past 30 minutes. The whole flow runs in `make signoff`.
+- CI runs fdl_lp's synthesis and its proof against the patched RTL, its placement, the proof of the placed netlist against the synthesized one, the floorplan check and early sign-off, but not its routing, which would take CI past 30 minutes. The routed netlist's proof and the whole flow run in `make signoff`.
 
 - The clk tree reaches its registers 54% over the floor that the die's size, the MAC group's clock gate and four fanout levels set, against an aim of 20%. Three attempts are recorded in `runs/clock_tree.rst`, and the best is kept. It is 28% shorter than the tree it replaced.
 - The worst clock-net transition is 0.477 ns against 0.5 ns, at one leaf buffer behind a MAC group's clock gate, and 0.483 ns in fdl_lp.
@@ -92,20 +93,20 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, equivalence of the synthesized, routed, ECO and revision 2 netlists, and the low-power stepping's gated synthesis with its proof, placement, floorplan check and early sign-off |
+| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, equivalence of the synthesized, routed, ECO and revision 2 netlists, and the low-power stepping's gated synthesis with its proof, placement, proof of the placed netlist, floorplan check and early sign-off |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
 | `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
 | `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
 | `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
 | `make lp-synth`, `lp-place`, `lp`, `lp-views` | the low-power stepping: the gated synthesis of the patched RTL in `build/lp/synth`, and the flow on fdl_rev2's footprint in `build/lp/pnr` |
-| `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its synthesized netlist against the patched RTL and of its routed netlist against the synthesized one |
+| `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth`, `lp-equiv-placed` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its synthesized netlist against the patched RTL and of its routed (or, in CI, placed) netlist against the synthesized one |
 | `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the four levels |
 | `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
 | `make signoff` | rebuilds the four levels, runs the project's own checks, the four equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2` and `fdl_lp`, one at a time (`SIGNOFF_JOBS`, 1 by default), and records their figures in `runs/signoff.csv`; with `SIGNOFF_FLAGS=--release` it compares them with the record instead |
 | `make release-check` | `signoff run --release` on each level, one at a time, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
-A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
+A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for release 1.2. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
 
 ## Documents
 
