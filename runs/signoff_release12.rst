@@ -13,7 +13,14 @@ The record that these runs compared with was written by the record runs of the s
 
 As for releases 1.0 and 1.1, a release run of this size leaves the kit's extra DRC rules out. The record runs of the same GDS content ran them, and all four passed with no marker.
 
-``make signoff`` ran the sign-offs with ``--release`` because a record run of this design took about 72 minutes alone (fdl_lp's, whose DRC with the kit's extra rules took 4,296 s), and four record runs and four release runs, one at a time, would not fit in the time left to the session. The issue asked for two at a time; the build machine's notes ask for one whole sign-off at a time, which ``make signoff`` now does.
+After the release runs, fdl_lp's whole sign-off was run once more in the same clone, on the layout of commit 4debabb, as a record run (``signoff run signoff/fdl_lp.toml -D layout=build/lp/pnr/final -D start=build/rev2/layout/final --record --out build/signoff/record_fdl_lp``, 65 minutes, beside a CI run). It passed with the kit's extra DRC rules, and the 17 figures that it wrote left ``runs/signoff.csv`` unchanged::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 3868 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fdl_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``make signoff`` ran the sign-offs with ``--release`` because a record run of this design took about 72 minutes alone (fdl_lp's, whose DRC with the kit's extra rules took 4,296 s), and four record runs and four release runs, one at a time, would not fit in the time left to the session. The stepping's plan had two run at a time; the build machine's notes ask for one whole sign-off at a time, which ``make signoff`` now does.
 
 Sign-off
 --------
@@ -104,7 +111,7 @@ Its abstract against fdl_rev2's, from ``make lp-lef``::
 Not checked
 -----------
 
-* The release runs did not run the kit's extra DRC rules; the record runs of the same GDS content did.
+* The release runs did not run the kit's extra DRC rules; the record runs of the same GDS content did, fdl_lp's also on commit 4debabb. fdl, fdl_eco and fdl_rev2 had no record run on commit 4debabb.
 * DRC did not check density, and the SRAMs are black boxes in DRC and LVS.
 * Sign-off's RTL check rests part of its compare points on 20,000 random cycles (README, section Open and not checked). The equivalence tool's proofs cover the four routed netlists in full, fdl_lp's in two steps.
 * The two mutants that survive in every run since the bench was written survive here too.

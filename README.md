@@ -11,7 +11,7 @@ The picture is the routed base revision of the release build of commit 6b30b87, 
 **Release 1.2 is declared at commit 4debabb: `fdl`, `fdl_eco`, `fdl_rev2` and the low-power stepping `fdl_lp`.** The chip should use fdl_lp (`doc/integration.rst`). Record: `runs/signoff_release12.rst`.
 
 - A fresh clone of commit 4debabb with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`: it rebuilt the four levels from synthesis to GDS, passed every project check and every equivalence proof, and ended with SIGNOFF PASS for each level in a release run, one at a time, with the lock compared: fdl 30 checks passed, fdl_eco 31, fdl_rev2 31 and fdl_lp 31.
-- Those release runs compared the figures with `runs/signoff.csv`, which record runs of the same layouts wrote: release 1.1's `make signoff` for fdl, fdl_eco and fdl_rev2, and the whole sign-off of trial lp-7 for fdl_lp (`runs/signoff_lp.rst`: SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules). The four final DEFs of the release build are the same files, byte for byte, as those layouts', and their GDS streams are equal record by record apart from dates (`scripts/compare_gds.py`). No record run was made on commit 4debabb itself: four record runs (about 72 minutes each) and four release runs, one at a time, did not fit the session, and the release runs leave the kit's extra DRC rules out.
+- Those release runs compared the figures with `runs/signoff.csv`, which record runs of the same layouts wrote: release 1.1's `make signoff` for fdl, fdl_eco and fdl_rev2, and the whole sign-off of trial lp-7 for fdl_lp (`runs/signoff_lp.rst`: SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules). The four final DEFs of the release build are the same files, byte for byte, as those layouts', and their GDS streams are equal record by record apart from dates (`scripts/compare_gds.py`). On commit 4debabb itself only fdl_lp had a record run as well (SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules, `runs/signoff.csv` unchanged): four record runs of about 70 minutes and four release runs, one at a time, did not fit the session, and the release runs leave the kit's extra DRC rules out.
 - fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked).
 - Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist), one message of the proof script, and add `scripts/compare_gds.py`; none changes what `make signoff` builds.
 
@@ -51,7 +51,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 
 ### Open and not checked
 
-- Release 1.2's `make signoff` ran release runs only; its record rows come from record runs of the same layouts on earlier commits (section Status). The issue asked for two sign-offs at a time; `make signoff` runs one, as the build machine's notes ask.
+- Release 1.2's `make signoff` ran release runs only; the record rows of fdl, fdl_eco and fdl_rev2 come from release 1.1's record runs of the same layouts, and fdl_lp's were written again by a record run on commit 4debabb (section Status). The stepping's plan had `make signoff` run two sign-offs at a time; it runs one, as the build machine's notes ask.
 
 - fdl_lp meets the power goal of 89.9 mW by 0.41 mW and misses the aim of 85 mW. What is left lies in the banks without a load enable (u_combiner.inputs and sums, u_coef.taps, u_history.samples, 1,093 flops), in the MAC groups, whose gates are open for most of the workload, and in the setup repair's buffers, which draw 1.7 mW more than in fdl_rev2. Gating the first needs an enable in the RTL that the proof against revision 2 can follow, and that was not tried (`runs/lp.rst`).
 - fdl_lp's clk tree is not shorter than fdl_rev2's: the latest register comes at 2.300 ns at the slow corner against 2.122 ns. The port registers are held to fdl_rev2's mean arrival, and with them the depth of the tree.
