@@ -9,6 +9,7 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/rev2/rev2.mk
 include lp/lp.mk
+include g3/g3.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/fdl.toml

@@ -17,10 +17,12 @@ REV2_CONFIG ?= signoff/fdl_rev2.toml
 rev2-src: $(REV2_SRC)/applied
 rev2-synth: $(REV2_SYNTH_DIR)/fdl.v
 
-# The copy is redone when the checksum of the released sources or of a patch changes.
+# The copy is redone when the checksum of the released sources or of a patch changes. The case
+# folders hold folders of their own (tests/cases/g3), so their files are listed by find.
 $(REV2_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(wildcard rtl/* tb/* model/*.py model/README.rst tests/cases/*/*)) $(REV2_PATCHES) > $@.new
+	@sha256sum $(sort $(wildcard rtl/* tb/* model/*.py model/README.rst) $(shell find tests/cases -type f)) \
+	    $(REV2_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(REV2_SRC)/applied: $(REV2_SRC)/inputs.sha256

@@ -1,0 +1,93 @@
+# Derivative fdl_g3: revision 2's function and registers at GROUPS = 3, three MAC groups and twelve
+# SRAMs, for a 4 us step of 512 cycles. The patches in g3/ are applied on top of revision 2's patched
+# copy, in a copy of its own under $(G3_SRC), and every product of the derivative is built from that copy.
+ifeq ($(filter eco/rev2/rev2.mk,$(MAKEFILE_LIST)),)
+include eco/rev2/rev2.mk
+endif
+
+G3_DIR ?= build/g3
+G3_SRC = $(G3_DIR)/src
+G3_PATCHES = $(sort $(wildcard g3/*.patch))
+G3_RTL_FILES := $(addprefix $(G3_SRC)/,$(RTL_FILES))
+G3_CONFIG ?= signoff/fdl_g3.toml
+
+.PHONY: g3-src g3-model g3-bench
+
+g3-src: $(G3_SRC)/applied
+
+# SOURCES
+# The copy is redone when the checksum of revision 2's copy, of the cases or of a patch changes.
+# Revision 2's copy is listed by the shell, since make may have read its folders before they were
+# written again in the same run.
+$(G3_SRC)/inputs.sha256: $(REV2_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(addprefix $(REV2_SRC)/,rtl/* tb/* model/*.py model/README.rst) && \
+	   find tests/cases -type f | LC_ALL=C sort | xargs sha256sum && sha256sum $(G3_PATCHES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(G3_SRC)/applied: $(G3_SRC)/inputs.sha256
+	rm -rf $(G3_SRC)/rtl $(G3_SRC)/tb $(G3_SRC)/model $(G3_SRC)/tests
+	mkdir -p $(G3_SRC)/model $(G3_SRC)/tests
+	cp -r $(REV2_SRC)/rtl $(REV2_SRC)/tb $(G3_SRC)/
+	cp -r tests/cases $(G3_SRC)/tests/
+	cp $(REV2_SRC)/model/*.py $(REV2_SRC)/model/README.rst $(G3_SRC)/model/
+	for patch in $(G3_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(G3_SRC) < $$patch || exit 1; done
+	touch $@
+
+# SIMULATION
+# The reference model's self-checks on the derivative's model, against the cases at GROUPS = 3.
+g3-model: $(G3_SRC)/applied
+	cd $(G3_SRC) && python3 -m unittest model/test_model.py
+
+# The derivative's bench on its RTL.
+g3-bench: $(G3_SRC)/applied
+	$(SIGNOFF) run $(G3_CONFIG) --only lock,design,bench --out build/signoff/g3-bench
+
+# SYNTHESIS AND LAYOUT
+G3_SYNTH_DIR = $(G3_DIR)/synth
+G3_PNR_DIR = $(G3_DIR)/pnr
+G3_GROUPS = 3
+
+# Clock gating as fdl_lp's: banks of 2 to 5 bits on one load enable, on sg13g2_slgcp_1.
+G3_GATE_BITS ?= 2:5
+G3_GATE_CELL ?= sg13g2_slgcp_1
+
+# The flow's settings for this level: its own floorplan (g3/settings.tcl), fdl_lp's constraints and the
+# hold uncertainty that they give, gates of one enable joined over 16 flops, tree branches along the
+# spine, and two rounds of routed repair.
+G3_FLOW_VARS = PNR_DIR=$(G3_PNR_DIR) PLACE_DB=$(G3_PNR_DIR)/3_place.odb SYNTH_NETLIST_FILES=$(G3_SYNTH_DIR)/fdl.v \
+    FLOW_LEVEL_SETTINGS=g3/settings.tcl \
+    FUNC_SDC=constraints/fdl_lp_func.sdc SHIFT_SDC=constraints/fdl_lp_shift.sdc SDC_FILE=constraints/fdl_lp_func.sdc \
+    VIEWS_SDC=constraints/fdl_func.sdc HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) \
+    CTS_MERGE_GATES=16 CTS_SPINE_BRANCHES=1 FINAL_FROM=5_repair2 $(G3_FLOW_EXTRA)
+G3_FLOW_EXTRA ?=
+G3_MAKE = $(MAKE) --no-print-directory $(G3_FLOW_VARS)
+
+.PHONY: g3 g3-synth g3-floorplan g3-place g3-cts g3-global-route g3-views g3-picture g3-place-picture
+
+g3-synth: $(G3_SYNTH_DIR)/fdl.v
+
+ifneq ($(SYNTH_DIR),$(G3_SYNTH_DIR))
+$(G3_SYNTH_DIR)/fdl.v: $(G3_SRC)/applied FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G3_SYNTH_DIR) RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
+	    SYNTH_GATE_BITS=$(G3_GATE_BITS) SYNTH_GATE_CELL=$(G3_GATE_CELL)
+endif
+
+# STAGES
+# Each stage is the released flow's, in a make of its own on this level's folders and settings.
+g3-floorplan: $(G3_SYNTH_DIR)/fdl.v
+	$(G3_MAKE) pdn
+g3-place: $(G3_SYNTH_DIR)/fdl.v
+	$(G3_MAKE) place
+g3-place-picture: g3-place
+	$(G3_MAKE) place-picture
+g3-cts: g3-place
+	$(G3_MAKE) cts
+g3-global-route: g3-cts
+	$(G3_MAKE) global_route
+g3: g3-synth
+	$(G3_MAKE) finish
+g3-views: g3
+	$(G3_MAKE) $(G3_PNR_DIR)/final.gds $(G3_PNR_DIR)/final_slow.lib $(G3_PNR_DIR)/final_fast.lib
+g3-picture: g3
+	$(G3_MAKE) $(G3_PNR_DIR)/final.png
