@@ -36,6 +36,7 @@ export CTS_SPINE_GATE_REACH ?= 200
 # With CTS_MERGE_GATES above 0, inferred gates on one enable that clock more flops than it are joined.
 export CTS_MERGE_GATES ?= 0
 export SRAM_CLOCK_LEAD ?= 0.45
+export SRAM_CLOCK_SIDES ?= core
 export SRAM_CLOCK_ROOT_CELL ?= sg13g2_buf_16
 export SRAM_CLOCK_TAP_CELL ?= sg13g2_buf_16
 export SRAM_CLOCK_PIECE ?= 800
@@ -79,7 +80,8 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers check-topmetal2 clock-report
+.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers check-topmetal2 clock-report \
+    check-spares
 
 cts: $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_global_route.odb
@@ -152,6 +154,12 @@ check-hold-buffers: $(PNR_DIR)/final.odb
 	@HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) -no_init -exit scripts/check_hold_buffers.tcl \
 	    > $(PNR_DIR)/6_hold_buffers.log 2>&1; result=$$?; grep '^check_hold_buffers' $(PNR_DIR)/6_hold_buffers.log \
 	    || echo "check_hold_buffers: no result, see $(PNR_DIR)/6_hold_buffers.log"; exit $$result
+
+# The spare-cell islands of a level that has them, counted on the routed layout.
+check-spares: $(PNR_DIR)/final.odb
+	@$(OPENROAD) -no_init -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares.log 2>&1; result=$$?; \
+	    grep '^check_spares' $(PNR_DIR)/6_spares.log || echo "check_spares: no result, see $(PNR_DIR)/6_spares.log"; \
+	    exit $$result
 
 # The chip owns TopMetal2, so the block's GDS must hold no shape on it.
 check-topmetal2: $(PNR_DIR)/final.gds

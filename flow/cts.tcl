@@ -218,6 +218,14 @@ set port_box [[$block findBTerm clk] getBBox]
 set core [$block getCoreArea]
 set root_spot [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] \
     [expr {[$core yMin] / double($units) + 10.0}]]
+# The SRAM gates are split by the core's middle, or with SRAM_CLOCK_SIDES = column by the column of
+# macros that their SRAM stands in, where a core's middle leaves every gate on one root.
+set sram_clock_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
+if {$::env(SRAM_CLOCK_SIDES) eq "column"} {
+    set centres [lmap macro $macros { set box [[$block findInst [get_full_name $macro]] getBBox]
+        expr {([$box xMin] + [$box xMax]) / 2.0 / $units} }]
+    set sram_clock_middle [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0}]
+}
 set sides {}
 set gates {}
 set leaves {}
@@ -232,8 +240,13 @@ foreach macro $macros {
     $iterm connect $port_net
     lappend gates $macro $gate_clock
     lappend leaves [get_full_name $leaf]
-    set x [lindex [get_location $gate_clock] 0]
-    dict lappend sides [expr {$x < ([$core xMin] + [$core xMax]) / 2.0 / $units ? "west" : "east"}] $gate_clock
+    if {$::env(SRAM_CLOCK_SIDES) eq "column"} {
+        set box [[$block findInst [get_full_name $macro]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    } else {
+        set x [lindex [get_location $gate_clock] 0]
+    }
+    dict lappend sides [expr {$x < $sram_clock_middle ? "west" : "east"}] $gate_clock
 }
 
 # leaf buffers left without loads

@@ -41,7 +41,16 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 set placed_area [expr {($cell_area + $scan_area) * $tree_repair_growth}]
-lassign $core_size core_width core_height
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    # Until a level's outline is declared, its core is sized from the netlist at the target utilization
+    # and aspect, in whole sites and rows.
+    set core_target [expr {($placed_area + $macro_area) / $core_utilization}]
+    set core_width [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+    puts "FLOORPLAN core sized from the netlist: [format %.2f $core_width] x [format %.2f $core_height] um"
+}
 set core_rows [expr {round($core_height / $row_height)}]
 set utilization [expr {($placed_area + $macro_area) / ($core_width * $core_height)}]
 
@@ -155,7 +164,7 @@ set band_total 0.0
 foreach item $macro_stack {
     if {[llength $item] == 2} {
         incr band_rows -$pair_rows
-    } elseif {[string match R* $item]} {
+    } elseif {[dict exists $row_orient $item]} {
         incr band_rows -$single_rows
     } else {
         set band_total [expr {$band_total + [dict get $band_area $item]}]
@@ -251,7 +260,7 @@ foreach item $macro_stack {
         set bottom [expr {$top - $pair_rows * $row_dbu}]
         place_row [lindex $item 1] $bottom
         place_row [lindex $item 0] [expr {$bottom + $height_dbu + round($macro_gap_y * $dbu)}]
-    } elseif {[string match R* $item]} {
+    } elseif {[dict exists $row_orient $item]} {
         set bottom [expr {$top - $single_rows * $row_dbu}]
         place_row $item $bottom
     } else {
@@ -286,6 +295,11 @@ foreach {row orient west east} $macro_rows {
 
 # ROW CUTS
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 20
+
+# SPARE CELLS
+if {[llength $spare_pitch]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
 
 # PINS
 set ports [lmap bterm [$block getBTerms] { $bterm getName }]

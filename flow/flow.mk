@@ -27,10 +27,10 @@ export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SG1
 export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SG13G2)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 PNR_RUN = $(PNR) -no_init -exit -threads $(NUM_CORES)
-FLOW_SETTINGS = flow/settings.tcl flow/libraries.tcl
+FLOW_SETTINGS = flow/settings.tcl flow/libraries.tcl $(FLOW_LEVEL_SETTINGS)
 
 # STAGES
-.PHONY: floorplan scan pdn place place-picture check-floorplan
+.PHONY: floorplan scan pdn place place-picture check-floorplan report-lanes
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_1_scan.odb
@@ -40,7 +40,7 @@ place-picture: $(PNR_DIR)/placed.png
 
 # With FLOORPLAN_PINS_DEF, the pins are then drawn as in that DEF (a level that replaces another).
 FLOORPLAN_PINS_DEF ?=
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST_FILES) $(SDC_FILE) \
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(if $(FLOW_LEVEL_SETTINGS),$(wildcard flow/spares.tcl)) $(FLOW_SETTINGS) $(SYNTH_NETLIST_FILES) $(SDC_FILE) \
         $(if $(FLOORPLAN_PINS_DEF),lp/pins.tcl $(FLOORPLAN_PINS_DEF))
 	mkdir -p $(REPORTS_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
@@ -63,3 +63,9 @@ $(PNR_DIR)/placed.png: flow/place_picture.tcl $(PNR_DIR)/3_place.odb
 # CHECKS
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Where each band's lane columns were placed, against their taps' DOUT bits.
+report-lanes: $(PNR_DIR)/3_place.odb
+	$(OPENROAD) -no_init -exit scripts/report_lanes.tcl > $(REPORTS_DIR)/3_place_lanes.log 2>&1 \
+	    || { tail -n 5 $(REPORTS_DIR)/3_place_lanes.log; exit 1; }
+	sed -n '/^band /,$$p' $(REPORTS_DIR)/3_place_lanes.log | tee $(REPORTS_DIR)/3_place_lanes.rpt

@@ -19,8 +19,17 @@ foreach inst [$block getInsts] {
             dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
+    # A flop placed before the swap, such as a spare, keeps its place.
+    if {$status ni {NONE UNPLACED}} {
+        $scan setOrient $orient
+        $scan setLocation {*}$location
+        $scan setPlacementStatus $status
+    }
     dict for {pin net} $pins {
         [$scan findITerm $pin] connect $net
     }

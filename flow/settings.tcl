@@ -109,3 +109,15 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp
 set wire_layers_signal {Metal2 Metal3 Metal4}
 set wire_layers_clock {Metal4 Metal5}
 set report_paths 20
+
+# SPARE CELLS
+# Islands of spare cells on a regular pitch over the standard-cell area; none with an empty pitch.
+set spare_pitch {}
+set spare_cells {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbp_1}
+set spare_margin 20.0              ;# clear of macro halos and the core edge
+
+# LEVEL
+# A level with a floorplan of its own reads its settings over these.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}

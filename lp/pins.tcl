@@ -1,6 +1,8 @@
 # The pins of the low-power stepping are those of the level that it replaces. Each port's shapes are
 # read from that level's DEF and drawn again on this floorplan, which must have the same die; a port
-# that the DEF lacks, or a DEF port that this design lacks, stops the run.
+# that the DEF lacks, or a DEF port that this design lacks, stops the run. With PINS_SCALE set to 1, a
+# level with a die of its own takes the pins in the same order on the same edges, each moved along its
+# edge in proportion to the die and put back on its layer's track.
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 
 set floorplan $::env(RESULTS_DIR)/1_floorplan.odb
@@ -20,8 +22,11 @@ if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> 
 }
 set die [$block getDieArea]
 set scale [expr {double($units) / $def_units}]
-foreach {mine theirs} [list [$die xMin] $dx1 [$die yMin] $dy1 [$die xMax] $dx2 [$die yMax] $dy2] {
-    if {$mine != round($theirs * $scale)} { error "PINS the die differs from that of $::env(PINS_DEF)" }
+set stretch [expr {[info exists ::env(PINS_SCALE)] && $::env(PINS_SCALE) eq "1"}]
+if {!$stretch} {
+    foreach {mine theirs} [list [$die xMin] $dx1 [$die yMin] $dy1 [$die xMax] $dx2 [$die yMax] $dy2] {
+        if {$mine != round($theirs * $scale)} { error "PINS the die differs from that of $::env(PINS_DEF)" }
+    }
 }
 if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count section]} { error "PINS no PINS section in $::env(PINS_DEF)" }
 set shapes {}
@@ -42,6 +47,35 @@ foreach entry [lrange [split $section ";"] 0 end-1] {
 }
 if {[dict size $shapes] + $supplies != $count} { error "PINS $count pins declared, [dict size $shapes] signal and $supplies supply pins read" }
 
+# A pin on the west or east edge keeps its place in proportion to the die's height, one on the south
+# or north edge in proportion to its width, and its centre goes to the nearest track of its layer.
+proc along_edge {box from die layer} {
+    lassign $box x1 y1 x2 y2
+    lassign $from fx1 fy1 fx2 fy2
+    set width [expr {$x2 - $x1}]
+    set height [expr {$y2 - $y1}]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$x1 == $fx1 || $x2 == $fx2} {
+        set track [nearest_track [$grid getGridY] [expr {($y1 + $y2) / 2.0 * [$die dy] / double($fy2 - $fy1)}]]
+        set left [expr {$x1 == $fx1 ? [$die xMin] : [$die xMax] - $width}]
+        return [list $left [expr {$track - $height / 2}] [expr {$left + $width}] [expr {$track + $height / 2}]]
+    }
+    if {$y1 == $fy1 || $y2 == $fy2} {
+        set track [nearest_track [$grid getGridX] [expr {($x1 + $x2) / 2.0 * [$die dx] / double($fx2 - $fx1)}]]
+        set bottom [expr {$y1 == $fy1 ? [$die yMin] : [$die yMax] - $height}]
+        return [list [expr {$track - $width / 2}] $bottom [expr {$track + $width / 2}] [expr {$bottom + $height}]]
+    }
+    error "PINS a pin at $box lies on no edge of the die"
+}
+
+proc nearest_track {tracks value} {
+    set best ""
+    foreach track $tracks {
+        if {$best eq "" || abs($track - $value) < abs($best - $value)} { set best $track }
+    }
+    return $best
+}
+
 # PINS OF THIS FLOORPLAN
 # The grid's supply ports are left out here too, if the floorplan has them yet.
 set moved 0
@@ -56,6 +90,9 @@ dict for {name shape} $shapes {
     set layer [$tech findLayer $layer_name]
     if {$layer eq "NULL"} { error "PINS $name: no layer $layer_name" }
     set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $scale)} }]
+    if {$stretch} {
+        set box [along_edge $box [lmap value [list $dx1 $dy1 $dx2 $dy2] { expr {round($value * $scale)} }] $die $layer]
+    }
     set same 0
     set bpins [$bterm getBPins]
     if {[llength $bpins] == 1} {
