@@ -22,8 +22,8 @@ g3-src: $(G3_SRC)/applied
 $(G3_SRC)/inputs.sha256: $(REV2_SRC)/applied FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(addprefix $(REV2_SRC)/,rtl/* tb/* model/*.py model/README.rst) && \
-	   find tests/cases -type f | LC_ALL=C sort | xargs sha256sum && sha256sum $(G3_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   find tests/cases -type f | LC_ALL=C sort | xargs sha256sum && sha256sum $(G3_PATCHES); } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(G3_SRC)/applied: $(G3_SRC)/inputs.sha256
 	rm -rf $(G3_SRC)/rtl $(G3_SRC)/tb $(G3_SRC)/model $(G3_SRC)/tests
@@ -52,18 +52,20 @@ G3_GROUPS = 3
 G3_GATE_BITS ?= 2:5
 G3_GATE_CELL ?= sg13g2_slgcp_1
 
-# The flow's settings for this level: its own floorplan (g3/settings.tcl), fdl_lp's constraints and the
-# hold uncertainty that they give, gates of one enable joined over 16 flops, tree branches along the
-# spine, and two rounds of routed repair.
+# The flow's settings for this level: its own floorplan (g3/settings.tcl), the base's pins in their order
+# along the new die's edges, fdl_lp's constraints and the hold uncertainty that they give, gates of one
+# enable joined over 16 flops, tree branches along the spine, the SRAM gates split by their column of
+# macros (six on each root, under the fanout limit of 8), and two rounds of routed repair.
+G3_PINS_DEF = $(PNR_DIR)/1_floorplan.def
 G3_FLOW_VARS = PNR_DIR=$(G3_PNR_DIR) PLACE_DB=$(G3_PNR_DIR)/3_place.odb SYNTH_NETLIST_FILES=$(G3_SYNTH_DIR)/fdl.v \
-    FLOW_LEVEL_SETTINGS=g3/settings.tcl \
+    FLOW_LEVEL_SETTINGS=g3/settings.tcl FLOORPLAN_PINS_DEF=$(G3_PINS_DEF) PINS_SCALE=1 \
     FUNC_SDC=constraints/fdl_lp_func.sdc SHIFT_SDC=constraints/fdl_lp_shift.sdc SDC_FILE=constraints/fdl_lp_func.sdc \
     VIEWS_SDC=constraints/fdl_func.sdc HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) \
-    CTS_MERGE_GATES=16 CTS_SPINE_BRANCHES=1 FINAL_FROM=5_repair2 $(G3_FLOW_EXTRA)
+    CTS_MERGE_GATES=16 CTS_SPINE_BRANCHES=1 SRAM_CLOCK_SIDES=column FINAL_FROM=5_repair2 $(G3_FLOW_EXTRA)
 G3_FLOW_EXTRA ?=
 G3_MAKE = $(MAKE) --no-print-directory $(G3_FLOW_VARS)
 
-.PHONY: g3 g3-synth g3-floorplan g3-place g3-cts g3-global-route g3-views g3-picture g3-place-picture
+.PHONY: g3 g3-synth g3-floorplan g3-lanes g3-place g3-cts g3-global-route g3-views g3-picture g3-place-picture
 
 g3-synth: $(G3_SYNTH_DIR)/fdl.v
 
@@ -75,19 +77,84 @@ endif
 
 # STAGES
 # Each stage is the released flow's, in a make of its own on this level's folders and settings.
-g3-floorplan: $(G3_SYNTH_DIR)/fdl.v
+g3-floorplan: $(G3_SYNTH_DIR)/fdl.v $(PNR_DIR)/1_floorplan.odb
 	$(G3_MAKE) pdn
-g3-place: $(G3_SYNTH_DIR)/fdl.v
+g3-place: $(G3_SYNTH_DIR)/fdl.v $(PNR_DIR)/1_floorplan.odb
 	$(G3_MAKE) place
+g3-lanes: g3-place
+	$(G3_MAKE) -o $(G3_PNR_DIR)/3_place.odb report-lanes
 g3-place-picture: g3-place
 	$(G3_MAKE) place-picture
 g3-cts: g3-place
 	$(G3_MAKE) cts
 g3-global-route: g3-cts
 	$(G3_MAKE) global_route
-g3: g3-synth
+g3: g3-synth $(PNR_DIR)/1_floorplan.odb
 	$(G3_MAKE) finish
 g3-views: g3
 	$(G3_MAKE) $(G3_PNR_DIR)/final.gds $(G3_PNR_DIR)/final_slow.lib $(G3_PNR_DIR)/final_fast.lib
 g3-picture: g3
 	$(G3_MAKE) $(G3_PNR_DIR)/final.png
+
+# CHECKS
+# The project's checks of the released flow, run on this level's layout in a make of their own, and the
+# count of the spare cells.
+G3_CHECKS = check-floorplan check-clock-slew check-hold-buffers check-topmetal2 check-spares
+.PHONY: g3-check g3-xcheck g3-scan-shift g3-clock-report g3-check-floorplan-placed g3-lanes-placed \
+    $(addprefix g3-,$(G3_CHECKS))
+
+$(addprefix g3-,$(G3_CHECKS)): g3-%: g3
+	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb -o $(G3_PNR_DIR)/final.gds -o $(G3_PNR_DIR)/3_place.odb $*
+
+g3-xcheck: g3
+	XCHECK_NETLIST=$(G3_PNR_DIR)/final.v tools/xcheck.sh . $(G3_PNR_DIR)/xcheck
+
+g3-scan-shift: g3
+	tools/scan_shift.sh $(G3_PNR_DIR)/final.v $(G3_PNR_DIR)/scan_shift
+
+g3-clock-report: g3
+	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb clock-report
+
+g3-check: $(addprefix g3-,$(G3_CHECKS)) g3-xcheck g3-scan-shift
+
+# The floorplan and scan check of the placement alone, for CI.
+g3-check-floorplan-placed: g3-place
+	$(G3_MAKE) -o $(G3_PNR_DIR)/3_place.odb check-floorplan
+
+# FEED POINTS
+# Where the chip's TopMetal2 straps, at its 200 um pitch, cross this level's TopMetal1 straps. The grid
+# is laid at the floorplan, so the points are written from its DEF and committed.
+g3-feeds: g3-floorplan
+	python3 scripts/feed_points.py $(G3_PNR_DIR)/2_2_pdn.def --pitch 200 --out signoff/fdl_g3.feeds.toml
+
+# EQUIVALENCE
+# As fdl_lp's: the synthesized netlist against the derivative's RTL with the synthesis's hints, and the
+# placed or routed netlist against the synthesized one, register by register.
+.PHONY: g3-equiv g3-equiv-synth g3-equiv-placed
+g3-equiv-synth: g3-synth $(G3_SRC)/applied
+	$(MAKE) --no-print-directory -o $(G3_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
+	    EQUIV_NETLIST=$(G3_SYNTH_DIR)/fdl.v EQUIV_STAGES=$(G3_SYNTH_DIR)/hints EQUIV_DIR=$(G3_DIR)/equiv_synth
+
+g3-equiv: g3 g3-equiv-synth $(G3_SRC)/applied
+	$(MAKE) --no-print-directory -o $(G3_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
+	    EQUIV_NETLIST=$(G3_PNR_DIR)/final.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v \
+	    EQUIV_STAGES=$(G3_SYNTH_DIR)/hints EQUIV_DIR=$(G3_DIR)/equiv
+
+$(G3_PNR_DIR)/3_place.v: flow/write_netlist.tcl $(G3_PNR_DIR)/3_place.odb
+	NETLIST_DB=$(G3_PNR_DIR)/3_place.odb NETLIST_OUT=$@ $(BACKEND_RUN) -log $(G3_PNR_DIR)/3_place_netlist.log \
+	    flow/write_netlist.tcl
+
+g3-equiv-placed: $(G3_PNR_DIR)/3_place.v $(G3_SRC)/applied
+	$(MAKE) --no-print-directory -o $(G3_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
+	    EQUIV_NETLIST=$(G3_PNR_DIR)/3_place.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v \
+	    EQUIV_STAGES=$(G3_SYNTH_DIR)/hints EQUIV_DIR=$(G3_DIR)/equiv_placed
+
+# SIGN-OFF
+.PHONY: g3-early g3-signoff
+g3-early: g3-place
+	$(SIGNOFF) run $(G3_CONFIG) --early $(G3_PNR_DIR)/3_place.def --out build/signoff/g3-early
+
+g3-signoff: g3-views g3-picture g3-check g3-equiv
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(G3_CONFIG) -D layout=$(G3_PNR_DIR)/final --out build/signoff/fdl_g3 > build/signoff/fdl_g3.log 2>&1; \
+	    status=$$?; tail -n 1 build/signoff/fdl_g3.log; exit $$status

@@ -22,8 +22,8 @@ rev2-synth: $(REV2_SYNTH_DIR)/fdl.v
 $(REV2_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(wildcard rtl/* tb/* model/*.py model/README.rst) $(shell find tests/cases -type f)) \
-	    $(REV2_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	    $(REV2_PATCHES) > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(REV2_SRC)/applied: $(REV2_SRC)/inputs.sha256
 	rm -rf $(REV2_SRC)/rtl $(REV2_SRC)/tb $(REV2_SRC)/model $(REV2_SRC)/tests
