@@ -8,6 +8,13 @@ RTL_INCLUDES=${RTL_INCLUDES:-}
 # strict) in place of the RTL; a layout that joins or moves clock gates is proved so against its own
 # synthesized netlist, which a proof of its own ties to the RTL.
 EQUIV_REFERENCE=${EQUIV_REFERENCE:-}
+# EQUIV_REFERENCE_MODE=replace proves it against the reference with registers free, as against the RTL,
+# for a layout that adds registers of its own, such as spare flops, which strict mode cannot pair.
+EQUIV_REFERENCE_MODE=${EQUIV_REFERENCE_MODE:-strict}
+case $EQUIV_REFERENCE_MODE in
+    strict|replace) ;;
+    *) echo "equiv: EQUIV_REFERENCE_MODE must be strict or replace, not $EQUIV_REFERENCE_MODE" >&2; exit 1 ;;
+esac
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below.
@@ -94,7 +101,7 @@ cp -r "$EQUIV_STAGES" "$work/in/stages"
     echo "verilog_design2_top: 'fdl'"
     echo "liberty_files: ['$stdcell_lib', '$sram_lib']"
     if [ -n "$EQUIV_REFERENCE" ]; then
-        echo "mode: strict"
+        echo "mode: $EQUIV_REFERENCE_MODE"
     else
         echo "mode: replace"
         echo "golden_x: $golden_x"

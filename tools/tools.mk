@@ -48,11 +48,14 @@ EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_WALL_S ?= 3600
 # A netlist to prove EQUIV_NETLIST against in place of the RTL; empty for the RTL.
 EQUIV_REFERENCE ?=
+# strict (register by register) or replace (registers free), against EQUIV_REFERENCE.
+EQUIV_REFERENCE_MODE ?= strict
 
 equiv: $(EQUIV_NETLIST)
 	@GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" KIT="$(FDL_KIT)" DESIGN_GROUPS=$(GROUPS) RTL_FILES="$(RTL_FILES)" \
 	    RTL_INCLUDES="$(RTL_INCLUDES)" EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(EQUIV_STAGES) \
-	    EQUIV_DIR=$(EQUIV_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_REFERENCE=$(EQUIV_REFERENCE) tools/equiv.sh
+	    EQUIV_DIR=$(EQUIV_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_REFERENCE=$(EQUIV_REFERENCE) \
+	    EQUIV_REFERENCE_MODE=$(EQUIV_REFERENCE_MODE) tools/equiv.sh
 
 # BENCH AT OTHER GROUPS
 # Each entry is GROUPS:STEP_CYCLES, with the specification's step time at that count as the bench's limit.
