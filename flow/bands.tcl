@@ -50,3 +50,63 @@ proc band_boxes {block} {
     }
     return $bands
 }
+
+# BAND FENCES
+# A fence over each band holds the lane columns named for it in band_columns, the registers of
+# band_registers that are not lanes, and the logic in their fan-in cones back to the next register.
+# A fence keeps every other cell out, so the columns left out go to the spine. Returns the regions.
+proc band_fences {block} {
+    global band_columns band_registers scan_twins clock_gate_masters
+    set stops [concat {*}$scan_twins $clock_gate_masters]
+    set boxes [band_boxes $block]
+    set regions {}
+    set owned {}
+    foreach {band spec} $band_columns {
+        lassign $spec group columns
+        set lanes {}
+        foreach column $columns { lappend lanes [expr {2 * $column}] [expr {2 * $column + 1}] }
+        set seeds {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getName] ni $stops} continue
+            set name [string map {\\ {}} [$inst getName]]
+            if {[regexp "^gen_group\\\[$group\\\]\\.u_group\\.gen_lane\\\[(\\d+)\\\]\\." $name -> lane]} {
+                if {$lane in $lanes} { lappend seeds $inst }
+                continue
+            }
+            foreach pattern [dict get $band_registers $band] {
+                if {![string match gen_group* $pattern] && [string match $pattern $name]} {
+                    lappend seeds $inst
+                    break
+                }
+            }
+        }
+        set region [odb::dbRegion_create $block "band_fence_$band"]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region {*}[dict get $boxes $band]
+        set members 0
+        set queue $seeds
+        while {[llength $queue]} {
+            set next {}
+            foreach inst $queue {
+                if {[dict exists $owned [$inst getName]]} continue
+                dict set owned [$inst getName] $band
+                $region addInst $inst
+                incr members
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    set source [$driver getInst]
+                    set master [$source getMaster]
+                    if {[$master isBlock] || [$master getName] in $stops || [dict exists $owned [$source getName]]} continue
+                    lappend next $source
+                }
+            }
+            set queue $next
+        }
+        puts "BANDS fence $band: group $group, columns [join $columns {, }], [llength $seeds] registers, $members cells"
+        lappend regions $region
+    }
+    return $regions
+}

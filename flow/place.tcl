@@ -35,7 +35,14 @@ dict for {row box} [macro_row_boxes $block] {
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
+# With band_columns, the first placement is fenced by band, and the fences come down before the
+# repairs, whose buffers belong to no band.
+set fences [expr {[llength $band_columns] ? [band_fences $block] : {}}]
 global_placement -timing_driven -density $place_density
+foreach region $fences {
+    foreach inst [$region getRegionInsts] { $region removeInst $inst }
+    odb::dbRegion_destroy $region
+}
 
 # CONSTANT NETS
 # Timing sees no slew on a constant net, yet the repairs inside timing-driven placement string

@@ -39,6 +39,7 @@ set band_registers {
     C {u_history*gen_ram?4?* u_history*gen_ram?5?*}
 }
 set band_min_rows 8
+set band_columns {}                ;# band {group {lane columns held in the band}}, fenced in placement
 set band_route_layers {Metal3 Metal5}
 set band_route_share 0.4
 set tie_cells {sg13g2_tiehi sg13g2_tielo}

@@ -65,6 +65,18 @@ foreach inst $macros {
         [expr {[$box xMax] + $halo_x + $margin}] [expr {[$box yMax] + $halo_y + $margin}]]
 }
 
+# Nor at the west ends of the macro rows, where the placement keeps cells sparse by a blockage that a
+# fixed cell may not stand under.
+set end_width [expr {round($row_end_width * $dbu)}]
+set end_margin [expr {round($row_end_margin * $dbu)}]
+dict for {row insts} $row_insts {
+    set west [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] xMin }]]
+    set bottom [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] yMin }]]
+    set top [tcl::mathfunc::max {*}[lmap inst $insts { [$inst getBBox] yMax }]]
+    lappend keep_out [list [expr {$west - $end_width - $margin}] [expr {$bottom - $end_margin - $margin}] \
+        $west [expr {$top + $end_margin + $margin}]]
+}
+
 proc boxes_overlap {a b} {
     lassign $a ax1 ay1 ax2 ay2
     lassign $b bx1 by1 bx2 by2
