@@ -129,7 +129,9 @@ g3-feeds: g3-floorplan
 
 # EQUIVALENCE
 # As fdl_lp's: the synthesized netlist against the derivative's RTL with the synthesis's hints, and the
-# placed or routed netlist against the synthesized one, register by register.
+# placed or routed netlist against the synthesized one. The spare flops have no partner there, so the
+# second proof takes registers free, as a proof against the RTL does. A direct proof of the routed
+# netlist against the RTL reached no verdict in 20 minutes.
 .PHONY: g3-equiv g3-equiv-synth g3-equiv-placed
 g3-equiv-synth: g3-synth $(G3_SRC)/applied
 	$(MAKE) --no-print-directory -o $(G3_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
@@ -137,7 +139,7 @@ g3-equiv-synth: g3-synth $(G3_SRC)/applied
 
 g3-equiv: g3 g3-equiv-synth $(G3_SRC)/applied
 	$(MAKE) --no-print-directory -o $(G3_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
-	    EQUIV_NETLIST=$(G3_PNR_DIR)/final.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v \
+	    EQUIV_NETLIST=$(G3_PNR_DIR)/final.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v EQUIV_REFERENCE_MODE=replace \
 	    EQUIV_STAGES=$(G3_SYNTH_DIR)/hints EQUIV_DIR=$(G3_DIR)/equiv
 
 $(G3_PNR_DIR)/3_place.v: flow/write_netlist.tcl $(G3_PNR_DIR)/3_place.odb
@@ -146,7 +148,7 @@ $(G3_PNR_DIR)/3_place.v: flow/write_netlist.tcl $(G3_PNR_DIR)/3_place.odb
 
 g3-equiv-placed: $(G3_PNR_DIR)/3_place.v $(G3_SRC)/applied
 	$(MAKE) --no-print-directory -o $(G3_SYNTH_DIR)/fdl.v equiv RTL_FILES="$(G3_RTL_FILES)" GROUPS=$(G3_GROUPS) \
-	    EQUIV_NETLIST=$(G3_PNR_DIR)/3_place.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v \
+	    EQUIV_NETLIST=$(G3_PNR_DIR)/3_place.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v EQUIV_REFERENCE_MODE=replace \
 	    EQUIV_STAGES=$(G3_SYNTH_DIR)/hints EQUIV_DIR=$(G3_DIR)/equiv_placed
 
 # SIGN-OFF

@@ -23,5 +23,13 @@ set band_registers {
     C {gen_group?2?* u_coef*gen_bank?2?* u_history*gen_ram?4?* u_history*gen_ram?5?*}
 }
 
+# Each band holds about half its group's content at the base's measured fill, so three of its six lane
+# columns go to the spine: columns 0 to 2, whose taps leave the low SRAM, the macro nearest the spine.
+set band_columns {
+    A {0 {3 4 5}}
+    B {1 {3 4 5}}
+    C {2 {3 4 5}}
+}
+
 # SPARE CELLS
 set spare_pitch {220.0 220.0}

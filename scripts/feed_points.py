@@ -28,7 +28,7 @@ for net_text in special[0].split("\n    - ")[1:]:
             continue
         straps.setdefault(net, []).append((int(x1) / units, int(y1) / units, int(y2) / units))
 
-lines = [f"# Written by scripts/feed_points.py from the routed layout, {arguments.pitch:g} um feed pitch.", "[power]"]
+lines = [f"# Written by scripts/feed_points.py from {arguments.def_file}, {arguments.pitch:g} um feed pitch.", "[power]"]
 for net in ("VDD", "VSS"):
     if not straps.get(net):
         sys.exit(f"feed_points: no {arguments.layer} straps of {net}")

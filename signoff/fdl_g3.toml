@@ -1,4 +1,4 @@
-include = ["signoff/fdl_g3.limits.toml", "signoff/fdl.common.toml"]
+include = ["signoff/fdl_g3.limits.toml", "signoff/fdl_g3.feeds.toml", "signoff/fdl.common.toml"]
 name = "fdl_g3"
 # The derivative names its own copy of the sources: the released RTL with the revision 2 patch and the
 # derivative's patches, which make copies into build/g3/src (make g3-src).
