@@ -3,7 +3,8 @@
 # at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the
 # routed layout's own reports, the ECO stage on it with its reports, revision 2's model, bench and
 # ECO stage on the ECO layout with its reports, and equivalence of the synthesized, the routed, the
-# ECO and revision 2's netlist.
+# ECO and revision 2's netlist. The derivative fdl_g3 runs its bench, synthesis and proof, placement,
+# floorplan check, placed proof and early sign-off beside them.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,22 @@ make synth place PNR_DIR=$PNR_DIR
 
 step "floorplan and scan check"
 make check-floorplan PNR_DIR=$PNR_DIR
+
+# DERIVATIVE fdl_g3
+# Its pins follow the base's floorplan, so it starts here, on cores of its own, and is waited for at the end.
+G3_DIR=build/g3
+mkdir -p $G3_DIR
+step "derivative: bench, gated synthesis and its proof, placement, floorplan check, proof of the placed netlist and early sign-off, started in the background"
+( make g3-src \
+      && $SIGNOFF run signoff/fdl_g3.toml --only lock,design,bench --out build/signoff/ci-g3-bench \
+      && make g3-synth \
+      && make g3-equiv-synth -o $G3_DIR/synth/fdl.v \
+      && make g3-place PNR_CPUS=12-14 NUM_CORES=3 -o $G3_DIR/synth/fdl.v -o $PNR_DIR/1_floorplan.odb \
+      && make g3-check-floorplan-placed -o $G3_DIR/synth/fdl.v -o $PNR_DIR/1_floorplan.odb -o $G3_DIR/pnr/3_place.odb \
+      && make g3-equiv-placed PNR_CPUS=12-14 NUM_CORES=3 -o $G3_DIR/pnr/3_place.odb -o $G3_DIR/synth/fdl.v \
+      && $SIGNOFF run signoff/fdl_g3.toml --early $G3_DIR/pnr/3_place.def --out build/signoff/ci-g3-early ) \
+    > $G3_DIR/ci.log 2>&1 &
+g3_job=$!
 
 step "sign-off: early, on the placed layout"
 $SIGNOFF run $CONFIG --early $PNR_DIR/3_place.def --out build/signoff/ci-early
@@ -130,6 +147,12 @@ status=0
 wait $lp_place_job || status=$?
 tail -n 25 $LP_DIR/ci_place.log
 test $status -eq 0 || { echo "low-power stepping: placement, its proof or early sign-off failed"; exit 1; }
+
+step "derivative: bench, synthesis and its proof, placement, floorplan check, proof of the placed netlist and early sign-off"
+status=0
+wait $g3_job || status=$?
+tail -n 25 $G3_DIR/ci.log
+test $status -eq 0 || { echo "derivative: a step failed, see $G3_DIR/ci.log"; exit 1; }
 
 echo
 echo "ci: $(( $(date +%s) - started )) s"
