@@ -193,3 +193,57 @@ check-floorplan    scripts/check_floorplan.tcl            one line a check
 =================  =====================================  ============================
 
 The check reads the placed DEF and the flow settings in OpenROAD, prints PASS or FAIL for each check and exits non-zero on any failure or on a DEF it cannot read. It covers utilization, the aspect of core and die, SRAM orientation, grid and rows flush east, the blocked gaps, pin sides and layers, signal layers Metal1 to Metal5, supply straps on Metal1, Metal5 and TopMetal1 with the supply pins on TopMetal1, nothing on TopMetal2, and the scan chains traced from scan_in to scan_out (16 chains, chain 15 hclk alone, every flop on exactly one chain, no chain ending on a synchronizer first stage, scan_en reaching every flop through buffers). On the placed design it passes all 69 checks. On a copy of the DEF with history 2 turned R180 it fails the orientation check and exits 1.
+
+Derivative fdl_g3
+-----------------
+
+``fdl_g3`` has three MAC groups and twelve SRAMs, and a floorplan of its own that the released scripts build from the settings in ``g3/settings.tcl``. Six SRAM rows stand flush with the east edge, and each group's lanes sit in a band between its coefficient bank and its history pair, so that no history or coefficient word leaves its band. The spine on the west carries the samples of the k = 0 taps, the wave former's writes and the partials, as in fdl. The figures below come from the first full pass, run g3-1, in the run record Derivative fdl_g3, first pass.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of fdl, applied to the derivative's gated netlist of commit 2279930.
+
+==========================================  =============
+Item                                        Area (um2)
+==========================================  =============
+Standard cells in the netlist               1,541,375
+Scan swap (11,994 flops)                    + 174,095
+Placed cells, with tree and repair x 1.18   2,024,254
+SRAMs (12)                                  1,801,229
+Core at 66%                                 5,796,186
+==========================================  =============
+
+At 5:4 and rounded to the 0.48 um site and the 3.78 um row, the core is 2691.84 x 2154.60 um (5,608 sites by 570 rows) at an aspect of 1.2493 and 65.96%. The die adds the margins of fdl and is 2707.20 x 2169.72 um (5,873,866 um2). The outline was declared after the first placement of that netlist met timing (+0.111 ns at the slow corner), and is now a setting (``core_size`` in ``g3/settings.tcl``). The spare cells take their 0.5% out of the 18% for tree and repair.
+
+Macro rows and bands
+~~~~~~~~~~~~~~~~~~~~
+
+======  ======================  ===========  =================  ==========
+Row     SRAMs (west, east)      Orientation  Lower edge (um)    Pins face
+======  ======================  ===========  =================  ==========
+C0      coef bank 0 lo, hi      R0           1969.38            band A
+H01     history 0, 1            MX           1442.52            band A
+H23     history 2, 3            R0           1247.40            band B
+C1      coef bank 1 lo, hi      MX           724.32             band B
+C2      coef bank 2 lo, hi      R0           529.20             band C
+H45     history 4, 5            MX           7.56               band C
+======  ======================  ===========  =================  ==========
+
+H01 and H23 stand back to back, and so do C1 and C2. The rows take 2 x 51 + 2 x 103 = 308 of the 570 placement rows, and the three bands share the other 262 by their content (88, 87 and 87 rows, 330 to 336 um between the rows). The west SRAMs start at x = 1125.76 um, so the spine is 1,118 um wide. Each band's wires are the 413 signal nets of its two facing rows, which need 216.8 um of its height at 40% of Metal3 and Metal5.
+
+The content of a band is found as in fdl, from its group's registers and its SRAMs' captures, and comes to 552,000 to 559,000 um2 placed. That is 106% of the band's area. fdl's bands A and B held 48.7% and 55.9% of their area after placement, so at that fill a band holds about 49% of its group. Each band therefore keeps three of its six lane columns, and the other three go to the spine. Columns 0 to 2 take their taps from the low SRAM of the bank, the west macro, whose DOUT bits lie nearest the spine, and they are the ones that go. Columns 3 to 5, under the high SRAM, stay in the band.
+
+The placer weighs wire length alone and takes no account of the macro rows as walls. In a placement without constraints it put one group's lane across a back-to-back pair, with its operand register in one band and its multiplier in the next, and the wire between them ran round through the spine. The first global placement is therefore fenced (``band_columns``). Each band is fenced to its columns 3 to 5, the captures of its SRAMs and their fan-in cones, and every other cell is kept out. The fences come down before the repairs, whose buffers belong to no band. After placement each band is at 50% use, and 92 to 99% of each fenced column's registers lie in it.
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins are those of fdl on the same edges and in the same order. Each is moved along its edge in proportion to the new die and set on its layer's track (``lp/pins.tcl`` with ``PINS_SCALE``), which keeps ingress on the upper half of the west edge, egress on its lower half, and the 128 south pins under the spine, west of x = 786 um. The tracks and the power grid keep the layers, widths and pitches of fdl, laid over the new core by the released scripts, with 27 TopMetal1 straps of each net. The feed points follow the chip's 200 um TopMetal2 pitch, 297 a net (``signoff/fdl_g3.feeds.toml``).
+
+Spare cells stand in islands on a 220 um grid over the standard-cell area, kept 20 um from the core edge and the macros with their halos, and clear of the partial blockages at the west ends of the macro rows. Each island lies in one row and holds two sg13g2_inv_1, an sg13g2_nand2_1, an sg13g2_nor2_1, an sg13g2_mux2_1, an sg13g2_buf_1 and a flop, with two low ties and a high tie. The logic cells are held from repairs. The flop is placed as a plain flop, which the scan swap turns into its scan twin in place. It is then stitched into a chain of clk and clocked from a leaf of the ungated tree. In g3-1, 71 islands were placed (49 grid points fell on a macro, a halo or a row end), 710 cells and 10,048 um2 on the routed layout, 0.51% of the cell area. The floorplan stage lists each island's place in ``1_spares.txt``, and ``make g3-check-spares`` counts them on the routed layout.
+
+Clock
+~~~~~
+
+The tree is built as for fdl_lp, with the inferred gates of one enable joined and branches along the spine. The twelve SRAM gates hang on two roots by the clk pin, split by their column of macros, six on each, since the core's middle would leave all twelve on one root, over the fanout limit of 8. In g3-1 each SRAM's clock leads the registers around it by 0.41 to 0.51 ns after the routed repair, and the worst clock-tree pin reaches 0.297 ns at the slow corner.

@@ -100,11 +100,12 @@ Cycle 0 is the rising edge of ``clk`` at which beat 3 of step n is transferred.
 
 * Latency: with ``sol_out_ready`` high, the transfer of h[B](n+1) (``sol_out_last``) takes place at cycle 24 or earlier. The bench figure ``latency_cycles`` is the worst such cycle number over a run.
 * Step time: with beats 0 to 2 of step n+1 held, ``sol_in_ready`` rises by cycle 600 or earlier, provided the egress beats of step n were taken. The bench figure ``step_cycles`` is the worst cycle at which that happens. At GROUPS = 2 it is 520.
+* Step time at fdl_g3: the step is 512 cycles (4 us), and ``sol_in_ready`` rises by cycle 472 or earlier under the same conditions. At GROUPS = 3 ``step_cycles`` is 352.
 
 AHB-Lite slave
 --------------
 
-The slave follows AHB-Lite. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Registers that live in the core domain are reached through the clock crossing, and their accesses insert wait states (``hreadyout`` low) for the round trip, typically 8 to 11 ``hclk`` cycles. ERROR is the usual two-cycle response. ``hrdata`` is zero in every cycle except the one that completes a read with OKAY.
+The slave follows AHB-Lite. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Registers that live in the core domain are reached through the clock crossing, and their accesses insert wait states (``hreadyout`` low) for the round trip, typically 8 to 11 ``hclk`` cycles. At fdl_g3 a read of the COEF window waits two ``clk`` cycles more, which is less than one ``hclk`` cycle. ERROR is the usual two-cycle response. ``hrdata`` is zero in every cycle except the one that completes a read with OKAY.
 
 Every access is 32 bits wide and aligned. An access with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` other than zero gets ERROR and changes nothing.
 
@@ -115,7 +116,8 @@ Register map
 Offset     Name        Access  Reset           Fields
 =========  ==========  ======  ==============  =====================================================
 0x0000     ID          RO      see fields      [31:16] 0x4644, [15:8] revision (0x01 in fdl and
-                                               fdl_eco, 0x02 in fdl_rev2), [7:0] GROUPS
+                                               fdl_eco, 0x02 in fdl_rev2, fdl_lp and fdl_g3),
+                                               [7:0] GROUPS (3 in fdl_g3, 2 in the others)
 0x0004     CTRL        RW      0               [0] RUN
 0x0008     STATUS      RO/W1C  0               [0] CORE_READY, [1] RUNNING, [8] ACC_OVF,
                                                [9] SAT, [10] FRAME_ERR
@@ -188,7 +190,7 @@ Word within the group           Tap
 ``167 * S + s``                 admittance tap Y[d][j][0]
 ==============================  ==============================================
 
-At GROUPS = 2 a group holds 504 words: 0 to 431 propagation, 432 to 500 admittance k = 1 to 23, and 501 to 503 admittance k = 0.
+At GROUPS = 2 a group holds 504 words: 0 to 431 propagation, 432 to 500 admittance k = 1 to 23, and 501 to 503 admittance k = 0. At GROUPS = 3 (fdl_g3) a group holds 336 words: 0 to 287 propagation, 288 to 333 admittance k = 1 to 23, and 334 and 335 admittance k = 0.
 
 Crossings and ordering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -247,14 +249,18 @@ In shift every SRAM's A_MEN is held low, so shift never writes a memory, and eve
 Revisions
 ---------
 
-Revision 1 is built at two levels with the same function: ``fdl``, the base layout, and ``fdl_eco``, a hold and transition ECO of it. Revision 2, level ``fdl_rev2``, is a functional ECO of fdl_eco that adds DROPS. Ports, link timing, latency, step time, the other registers and the outcome of every other access are the same at every level.
+Revision 1 is built at two levels with the same function: ``fdl``, the base layout, and ``fdl_eco``, a hold and transition ECO of it. Revision 2, level ``fdl_rev2``, is a functional ECO of fdl_eco that adds DROPS, and ``fdl_lp`` lays it out again for power. Ports, link timing, latency, step time, the other registers and the outcome of every other access are the same at these four levels.
 
-===========  ========  ================  =============================================
-Level        Revision  ID at GROUPS = 2  Registers
-===========  ========  ================  =============================================
-fdl          1         0x46440102        ID, CTRL, STATUS, STEPS, TAU0 to TAU5, COEF
-fdl_eco      1         0x46440102        as fdl
-fdl_rev2     2         0x46440202        as fdl, and DROPS at 0x0028
-===========  ========  ================  =============================================
+``fdl_g3`` is revision 2 at GROUPS = 3, for a second chip whose solver steps every 4 us. It has the ports, link timing, latency limit and registers of fdl_rev2. It differs in the GROUPS field of ID, the coefficient layout of three groups, the step time and the wait of a COEF read, as given in the sections above.
+
+===========  ========  ==========  =============================================
+Level        Revision  ID          Registers
+===========  ========  ==========  =============================================
+fdl          1         0x46440102  ID, CTRL, STATUS, STEPS, TAU0 to TAU5, COEF
+fdl_eco      1         0x46440102  as fdl
+fdl_rev2     2         0x46440202  as fdl, and DROPS at 0x0028
+fdl_lp       2         0x46440202  as fdl_rev2
+fdl_g3       2         0x46440203  as fdl_rev2
+===========  ========  ==========  =============================================
 
 A read of ID does not need the core, so software can tell the revisions apart while the core is in reset.

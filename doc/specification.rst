@@ -77,7 +77,7 @@ After a run start the clear of 512 cycles and the first bulk come before beat 3 
 Size by GROUPS
 ~~~~~~~~~~~~~~
 
-The unit was synthesized at each value of GROUPS (``make synth GROUPS=N``, slow corner, before the scan swap) and the testbench's vectors and workload runs were run at each value in the simulator. At GROUPS = 1 and 3 the step times above are the bench's limit (``make bench-groups``), and the vector cases are generated again from the reference model at that value, because the coefficient layout and the result of a wrapped lane depend on it. Both runs give the same step and latency figures. Cells and area below are those of the standard cells, SRAMs apart. Only GROUPS = 2 has been placed, routed and signed off.
+The unit was synthesized at each value of GROUPS (``make synth GROUPS=N``, slow corner, before the scan swap) and the testbench's vectors and workload runs were run at each value in the simulator. At GROUPS = 1 and 3 the step times above are the bench's limit (``make bench-groups``), and the vector cases are generated again from the reference model at that value, because the coefficient layout and the result of a wrapped lane depend on it. Both runs give the same step and latency figures. Cells and area below are those of the standard cells, SRAMs apart. Of the released levels, only GROUPS = 2 has been placed, routed and signed off. The figures at GROUPS = 3 are those of revision 1 without clock gating, and the derivative fdl_g3 gives its own below.
 
 ======  ==============  ====================  =====  ===========  ==============
 GROUPS  Standard cells  Cell area (um2)       SRAMs  Step cycles  Latency cycles
@@ -87,7 +87,7 @@ GROUPS  Standard cells  Cell area (um2)       SRAMs  Step cycles  Latency cycles
 3       115,864         1,572,220             12     352          16
 ======  ==============  ====================  =====  ===========  ==============
 
-GROUPS = 1 keeps the ten SRAMs with 40% less cell area, but its step of 1,024 cycles needs 10 us solver steps and misses the limit of 600. GROUPS = 3 needs twelve SRAMs, because each group has its own coefficient bank, and 40% more cell area for a step time that the 5 us cadence does not use. GROUPS = 2 is the smallest value that meets the step limit, and it gives the ten SRAMs of the Memories section.
+GROUPS = 1 keeps the ten SRAMs with 40% less cell area, but its step of 1,024 cycles needs 10 us solver steps and misses the limit of 600. GROUPS = 3 needs twelve SRAMs, because each group has its own coefficient bank, and 40% more cell area for a step time that the 5 us cadence does not use. The 4 us step of fdl_g3 does use it. GROUPS = 2 is the smallest value that meets the step limit, and it gives the ten SRAMs of the Memories section.
 
 Memories
 --------
@@ -300,3 +300,83 @@ In mode shift scan_en is high, so every gate is open and shift clocks every flop
 A gate of a small bank stands on a leaf of the ungated tree, in place of the leaf buffer that would otherwise clock its bits. A joined gate stands higher in the ungated tree, with leaf buffers of its own. No gate is placed behind a MAC group or SRAM gate, so the deepest branch of the tree, that of the group registers, gains no second gate. A gate drives at most five flops, or leaf buffers, which keeps its output transition within the 150 ps that sign-off allows at clock pins at the typical corner. On eight flops and 70 um of wire it reaches about 146 ps (Design review, R20).
 
 In the first layouts the gated port registers came late against the rest of the tree, most at the slow corner, where the gate's delay grows more than a buffer's. Two steps hold them to fdl_rev2's arrival (Design review, R19). Joining the gates of one enable lets the tree builder balance their branches with the rest. After routing, where the port registers' mean arrival still lies late at the slow corner, gates in front of the latest of them are moved, one at a time, to a net of the ungated tree nearby whose clock arrives up to 0.25 ns earlier, while the fast corner stays within the limit. The run record of fdl_lp gives the trials.
+
+Derivative fdl_g3
+-----------------
+
+fdl_g3 is revision 2 built at GROUPS = 3 for a second chip of the simulator, whose solver steps every 4 us, which is 512 cycles of ``clk``. Its function and registers are those of fdl_rev2, and its ID reads 0x46440203 (revision 0x02, GROUPS 3). The released levels fdl, fdl_eco, fdl_rev2 and fdl_lp are not changed by it.
+
+Its sources are revision 2's patched copy with the derivative's patches on top. These set GROUPS to 3, register the COEF read-back (below), give the bench's workload run a pace and its overflow case a length by GROUPS, and point the reference model's self-checks at the cases for three groups. Synthesis gates the clock as for fdl_lp, on banks of 2 to 5 bits with sg13g2_slgcp_1 and scan_en on the test enable. The layout has a floorplan of its own, which is given with its sizes and margins in the Floorplan document.
+
+Groups and bands
+~~~~~~~~~~~~~~~~
+
+Each of the three groups owns two sources and reads only their two history memories, and each has its own coefficient bank. A group and its memories form a band:
+
+=====  =====  =======  ================  ===============================
+Band   Group  Sources  History memories  Coefficient bank
+=====  =====  =======  ================  ===============================
+A      0      0, 1     0, 1              0, low and high
+B      1      2, 3     2, 3              1, low and high
+C      2      4, 5     4, 5              2, low and high
+=====  =====  =======  ================  ===============================
+
+The twelve SRAMs stand in six rows of two. From the top these are coefficient bank 0, history 0 and 1, history 2 and 3, coefficient bank 1, coefficient bank 2, and history 4 and 5. Each band lies between its group's coefficient bank and its history pair, and the spine runs along the west edge, as in fdl. No history or coefficient word leaves its band. Coefficient bank g holds the 336 words of group g at addresses 0 to 335.
+
+Each SRAM has its own clock gate, as does each MAC group, so the RTL has fifteen gates.
+
+Cycle budget at GROUPS = 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline is that of GROUPS = 2 (section Cycle budget at GROUPS = 2). Only the tail is one cycle shorter, because a group issues two k = 0 taps instead of three. The latency is therefore 16 cycles. A step takes 168 x 2 = 336 words, the 7-cycle pause for the snapshot and the same 9 cycles of fill, drain and history writes, which is 352 cycles.
+
+The base's step limit of 600 leaves 40 cycles of its 640-cycle step. fdl_g3 keeps the same margin, so ``sol_in_ready`` must rise for beat 3 within 512 - 40 = 472 cycles. Sign-off holds both goals. Its bench check at GROUPS = 3 was run twice, and both runs passed:
+
+==============  =====  ======
+Figure          Goal   Result
+==============  =====  ======
+step_cycles     472    352
+latency_cycles  24     16
+==============  =====  ======
+
+The workload run sends beat 3 of a step no earlier than 640 cycles after the last one, unless ``+pace=N`` sets another pace. fdl_g3 runs it at 512. The accumulator-overflow case of ``test=limits`` sends 144 x GROUPS / 6 full-scale steps, which is 48 at GROUPS = 2 and 72 at GROUPS = 3. A lane sums two sources at three groups, and in 48 steps it did not wrap.
+
+Coefficient read-back
+~~~~~~~~~~~~~~~~~~~~~
+
+A host read of the COEF window passes two more registers than at the other levels. Each bank registers the requested field beside its memories, and the requested bank is then picked into a second register. Bank and field are held from the request to the completion, which comes six ``clk`` cycles after the request instead of four. On the AHB side the wait grows by these two cycles (15.6 ns), which is less than one ``hclk`` cycle.
+
+Without these registers the read-back mux spans the height of the core. In the first placement of the derivative it failed setup by 1.403 ns at the slow corner, on the path from ``u_core_regs.coef_request_field`` to ``u_core_regs.host_rdata``. With the two registers the worst setup after placement is +0.111 ns. The trials are in the run record Derivative fdl_g3, first pass, section Placement trials.
+
+Size
+~~~~
+
+Synthesis at GROUPS = 3, with revision 2, the read-back registers and clock gating, gives:
+
+==================  =======  ==========
+Kind                Cells    Area (um2)
+==================  =======  ==========
+Flops               11,994
+Clock gates         564
+Buffers             3,466
+Inverters           9,703
+Logic               84,147
+Standard cells      109,876  1,540,887
+SRAMs               12       1,801,229
+==================  =======  ==========
+
+The standard-cell total includes two tie cells, and the clock gates include the fifteen of the RTL. The count is 5% under the 115,864 cells of revision 1 without gating at GROUPS = 3, and 45% over the 76,007 of fdl_lp's gated netlist at GROUPS = 2.
+
+The locked ceiling is 232,000 cells, twice the estimate. That ceiling does not bound what sign-off can run, because sign-off fits about 150,000 synthesized cells at 130 nm on the machines that run it. The derivative's count is therefore reported against 150,000, and stands at 73% of it.
+
+Spare cells
+~~~~~~~~~~~
+
+Islands of spare cells stand on a regular pitch over the standard-cell area, taking about 0.5% of the cell area. Each island holds two inverters (sg13g2_inv_1), a NAND2, a NOR2, a mux (sg13g2_mux2_1), a buffer (sg13g2_buf_1) and a scan flop. The inputs of the logic cells are tied and their outputs left open, so they take no part in the function. The flop's data input is tied, its clock comes from a nearby leaf of the ungated ``clk`` tree, and it is stitched into one of chains 0 to 14. It therefore shifts in mode shift like any other flop of its chain, and captures a constant. Pitch and count are given in the Floorplan document.
+
+Scan and constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps 16 chains, with chain 15 on ``hclk`` alone and the spare flops in chains 0 to 14.
+
+The constraints are those of fdl_lp: 60 ps hold uncertainty at the slow and the fast corner, 0.8 ns transition on data nets, 0.5 ns at every pin of the clock tree (checked by the project), and 150 ps at clock pins at the typical corner (checked by sign-off). Port timing is that of the released levels.
