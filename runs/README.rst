@@ -446,3 +446,53 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 2.87, 2.93, 2.93, 2.86
      - `release 1.2 <signoff_release12.rst>`_
+   * - g3-t1
+     - derivative fdl_g3, revision 2 at GROUPS = 3 before the read-back patch (working tree ahead of commit 2279930): gated synthesis, its own floorplan, outline sized from the netlist
+     - placement
+     - -1.403
+     - -18.890
+     - n/a
+     - n/a
+     - n/a
+     - 3.69
+     - `fdl_g3 first pass <g3.rst>`_
+   * - g3-t2
+     - COEF read-back registered in two stages (derivative RTL patch, commit 2279930); outline sized and declared on this netlist and placement
+     - routed; whole sign-off stopped in DRC, electrical failed on the SRAM clock root's fanout (12 of 8)
+     - +0.111 placed, +0.407 routed
+     - 0
+     - +0.093
+     - 160 / 0
+     - 0
+     - 3.70
+     - `fdl_g3 first pass <g3.rst>`_
+   * - g3-1a
+     - spare islands, the base's pins scaled to the new die, outline fixed
+     - placement, stopped in the tree stage
+     - -1.139
+     - -15.951
+     - n/a
+     - n/a
+     - n/a
+     - 3.71
+     - `fdl_g3 first pass <g3.rst>`_
+   * - g3-t4
+     - band fences on lane columns 3 to 5 in the first global placement (commit 9a7dfad)
+     - placement
+     - -0.133
+     - -0.133
+     - n/a
+     - n/a
+     - n/a
+     - 3.71
+     - `fdl_g3 first pass <g3.rst>`_
+   * - g3-1
+     - first full pass of fdl_g3 at commit 1a61760: g3-t4's placement, SRAM clock roots split by column, two rounds of routed repair
+     - GDS, project checks, two-step proof, whole sign-off: SIGNOFF FAIL, 27 passed, power, ir and record failed (listed)
+     - +0.420 (sign-off)
+     - 0
+     - +0.066 (60 ps, shift fast)
+     - 13 / 0
+     - 0
+     - 3.71
+     - `fdl_g3 first pass <g3.rst>`_

@@ -4,7 +4,7 @@
 
 ![Routed layout of fdl](doc/layout.png)
 
-The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement, and `doc/layout_lp.png` the low-power stepping fdl_lp from the clean build of commit 30289f9. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout.
+The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement, and `doc/layout_lp.png` the low-power stepping fdl_lp from the clean build of commit 30289f9. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout. `doc/layout_g3.png` shows the first full pass of the derivative fdl_g3 (run g3-1, commit 1a61760): six SRAM rows, three lane bands, the spine on the west.
 
 ## Status
 
@@ -15,41 +15,53 @@ The picture is the routed base revision of the release build of commit 6b30b87, 
 - fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked).
 - Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist), one message of the proof script, and add `scripts/compare_gds.py`; none changes what `make signoff` builds.
 
+**The derivative `fdl_g3` is not signed off.** It is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts. Its outline is declared: core 2691.84 x 2154.60 um, die 2707.20 x 2169.72 um (5,873,866 um2), 65.96%, sized on the gated netlist of commit 2279930 and fixed in `g3/settings.tcl` at commit 67c8e17 (`doc/floorplan.rst`, section Derivative fdl_g3). The first full pass, run g3-1 at commit 1a61760, went to GDS, passed the project's checks and the two-step proof, and had one whole sign-off run: SIGNOFF FAIL, 27 checks passed, and power, ir and record failed, each listed in `signoff/pending` (the locked power workload names no run of the derivative's bench, whose workload run carries the 512-cycle pace, and no record run was made). Record: `runs/g3.rst`. Closure, the hand-off views for a chip, the integration notes and release 1.3 are still to come. A clean build of commit 4c4d749 gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as release 1.2's.
+
 Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
 
 The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration. Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02 as a functional ECO on fdl_eco's routed database (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are: the RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy. The low-power stepping fdl_lp builds revision 2's patched copy again with clock gates inferred in synthesis, and lays it out with the released flow on fdl_rev2's die, macro places, pins and grid (`lp/`, records in `runs/lp.rst` and `runs/power.rst`). The chip should use fdl_lp (`doc/integration.rst`).
 
 Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06, whose layouts the release 1.2 build of commit 4debabb gave again; its release runs and project checks gave the same figures (`runs/signoff_release12.rst`). Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`), and the release 1.2 build, whose fdl_lp layout is lp-7's, gave the same figures in its release run and project checks.
 
-| Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | Source |
-|---|---|---|---|---|---|---|
-| Power on the steady workload, typical corner | fdl_lp: at most 89.9 mW, aim 85 mW | 99.7 mW | 99.6 mW | 99.9 mW | 89.49 mW | sign-off power; `runs/power.rst` |
-| Step time (`bench_max_step_cycles`) | 600 cycles | 520 | 520 | 520 | 520 | sign-off bench, RTL and gate netlists |
-| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | 17 | 17 | sign-off bench, RTL and gate netlists |
-| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | +0.100 ns (func, slow) | +0.196 ns (func, slow) | sign-off slack |
-| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | +0.094 ns at 60 ps (fast) | +0.089 ns at 60 ps (fast) | sign-off slack |
-| Data-net transition | 1.2 ns (fdl), 0.8 ns (the others) | 1.075 ns worst | 0.680 ns worst | 0.701 ns worst | 0.738 ns worst | sign-off electrical; `make eco-check`, `make rev2-check`, the lp flow's final report |
-| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | 0.474 ns slow, 0.339 ns fast | 0.483 ns slow, 0.369 ns fast | `make check-clock-slew`, `eco-check`, `rev2-check`, `lp-check` |
-| Port registers' mean clock arrival, func, against fdl_rev2 | fdl_lp: 50 ps at slow and fast | - | - | clk 1.836 / 0.849 ns, hclk 0.470 / 0.202 ns | clk +38 / -12 ps, hclk -4 / 0 ps (slow / fast) | `make lp-port-arrival` |
-| Hold cells | < 2% of cell area | 1.08% | 1.18% | 1.19% | 0.97% | `make check-hold-buffers`, `eco-check`, `rev2-check`, `lp-check` |
-| Instances added, resized, moved or removed | fdl_eco 3% of fdl's 101,523; fdl_rev2 0.5% of fdl_eco's 102,039; none for fdl_lp | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | 211, 0.21% (206 added, 5 resized in place, none moved or removed) | laid out anew | `make eco-changes`, `make rev2-changes`, sign-off goals |
-| Die, pins and pin order against fdl_rev2 | same | - | - | - | same (sign-off frozen: ports, pins, pin order, outline) | sign-off frozen |
-| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | sign-off goal `die_area_um2` |
-| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | 0.097% | sign-off ir |
-| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | 64.65% routed | floorplan log, sign-off placement |
-| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
-| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | 16 chains, 8,846 flops | `make scan-shift`, `eco-check`, `rev2-check`, `lp-check` |
-| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | proved against the patched RTL in two steps: synthesized against the RTL, routed against synthesized, register by register | `make equiv`, `rev2-equiv`, `lp-equiv` (team tool), sign-off equiv |
-| Clock gates | fdl_lp: sg13g2_slgcp_1, test enable on scan_en, none behind a group or SRAM gate, at most 5 flops or leaf buffers | 12 (RTL) | 12 | 12 | 12 and 155 inferred (520 in synthesis, joined by enable) | synthesis report, `runs/lp.rst` |
-| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | 1.730 to 2.300 ns (67% over) | `make clock-report`, `lp-clock-report` |
-| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | 0.40 to 0.47 ns | routed repair report |
-| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | 99.8%, 99.0% (patched) | same RTL and bench as fdl_rev2 | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | 29 of 30, 19 of 20, the same 2 survivors | same RTL and bench as fdl_rev2 | sign-off mutants |
-| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | - | - | `make bench-groups` in CI |
+| Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | fdl_g3 (not signed off) | Source |
+|---|---|---|---|---|---|---|---|
+| Power on the steady workload, typical corner | fdl_lp: at most 89.9 mW, aim 85 mW | 99.7 mW | 99.6 mW | 99.9 mW | 89.49 mW | not measured: the locked workload name matches no run of its bench (listed) | sign-off power; `runs/power.rst` |
+| Step time (`bench_max_step_cycles`) | 600 cycles; fdl_g3 472 | 520 | 520 | 520 | 520 | 352 (goal 472) | sign-off bench, RTL and gate netlists |
+| Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | 17 | 17 | 16 | sign-off bench, RTL and gate netlists |
+| Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | +0.100 ns (func, slow) | +0.196 ns (func, slow) | +0.420 ns (func, slow) | sign-off slack |
+| Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | +0.094 ns at 60 ps (fast) | +0.089 ns at 60 ps (fast) | +0.066 ns at 60 ps (shift, fast) | sign-off slack |
+| Data-net transition | 1.2 ns (fdl), 0.8 ns (the others) | 1.075 ns worst | 0.680 ns worst | 0.701 ns worst | 0.738 ns worst | 0.672 ns worst (flow's final report); sign-off electrical passed | sign-off electrical; `make eco-check`, `make rev2-check`, the lp flow's final report |
+| Clock-net transition, every tree pin | 0.5 ns | 0.477 ns slow, 0.347 ns fast | 0.476 ns slow, 0.338 ns fast | 0.474 ns slow, 0.339 ns fast | 0.483 ns slow, 0.369 ns fast | 0.297 ns slow, 0.157 ns fast | `make check-clock-slew`, `eco-check`, `rev2-check`, `lp-check` |
+| Port registers' mean clock arrival, func, against fdl_rev2 | fdl_lp: 50 ps at slow and fast | - | - | clk 1.836 / 0.849 ns, hclk 0.470 / 0.202 ns | clk +38 / -12 ps, hclk -4 / 0 ps (slow / fast) | - | `make lp-port-arrival` |
+| Hold cells | < 2% of cell area | 1.08% | 1.18% | 1.19% | 0.97% | 0.98% | `make check-hold-buffers`, `eco-check`, `rev2-check`, `lp-check` |
+| Instances added, resized, moved or removed | fdl_eco 3% of fdl's 101,523; fdl_rev2 0.5% of fdl_eco's 102,039; none for fdl_lp | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | 211, 0.21% (206 added, 5 resized in place, none moved or removed) | laid out anew | laid out anew | `make eco-changes`, `make rev2-changes`, sign-off goals |
+| Die, pins and pin order against fdl_rev2 | same | - | - | - | same (sign-off frozen: ports, pins, pin order, outline) | own die; fdl's pins in their order on the same edges, moved in proportion | sign-off frozen |
+| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 5,873,866 um2, declared (not yet a goal) | sign-off goal `die_area_um2` |
+| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | 0.097% | not measured, as power (listed) | sign-off ir |
+| Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | 64.65% routed | 65.96% planned, 65.08% routed | floorplan log, sign-off placement |
+| Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
+| Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | 16 chains, 8,846 flops | 16 chains, 12,065 flops (71 of them spare) | `make scan-shift`, `eco-check`, `rev2-check`, `lp-check` |
+| Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | proved against the patched RTL in two steps: synthesized against the RTL, routed against synthesized, register by register | proved against the derivative's RTL in two steps: synthesized against the RTL, routed against synthesized with registers free | `make equiv`, `rev2-equiv`, `lp-equiv` (team tool), sign-off equiv |
+| Clock gates | fdl_lp: sg13g2_slgcp_1, test enable on scan_en, none behind a group or SRAM gate, at most 5 flops or leaf buffers | 12 (RTL) | 12 | 12 | 12 and 155 inferred (520 in synthesis, joined by enable) | 15 (RTL) and 167 inferred (549 in synthesis, joined by enable) | synthesis report, `runs/lp.rst` |
+| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | 1.730 to 2.300 ns (67% over) | 1.972 to 2.482 ns (floor not derived) | `make clock-report`, `lp-clock-report` |
+| SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | 0.40 to 0.47 ns | 0.41 to 0.51 ns | routed repair report |
+| Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | 99.8%, 99.0% (patched) | same RTL and bench as fdl_rev2 | 99.5%, 96.9% (derivative's copy) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | 29 of 30, 19 of 20, the same 2 survivors | same RTL and bench as fdl_rev2 | 28 of 30, 19 of 20, 3 survivors | sign-off mutants |
+| Bench at GROUPS = 1 and 3 | 1,024 and 352 cycles | 1,024 and 352 | - | - | - | - | `make bench-groups` in CI |
+| Synthesized standard cells | fdl_g3: under the 150,000 that sign-off fits (locked ceiling 232,000) | - | - | - | 76,007 | 109,876 (73%) | synthesis report, `runs/g3.rst` |
+| Spare cells, counted on the routed layout | fdl_g3: islands on a regular pitch, about 0.5% of cell area | none | none | none | none | 71 islands, 710 cells, 0.51% | `make g3-check-spares` |
+
+Figures of fdl_g3 are from run g3-1 (commit 1a61760): its whole sign-off, the flow's reports and the project's checks (`runs/g3.rst`). Its worst setup path, the 48-bit accumulate of a lane, is in `runs/g3_worst_setup.rpt`.
 
 Sign-off's own timing is flat timing here, because the block is one level. The worst paths of release 1.0's base are in `runs/release_fdl_worst_setup.rpt` and `runs/release_fdl_worst_hold.rpt`, those of its ECO revision in `runs/release_fdl_eco_worst_setup.rpt` and `runs/release_fdl_eco_worst_hold.rpt`; release 1.1 gives the same layouts. fdl_rev2's worst setup path is the new count's carry chain (`runs/rev2.rst`).
 
 ### Open and not checked
+
+- fdl_g3 is not signed off. Its whole sign-off failed power and ir, because the locked power workload (`test=workload`) names no run of its bench: the derivative's bench patch, as the plan asks, gives the workload its 512-cycle pace by `+pace=512`, and the run is named `test=workload,pace=512`. The lock cannot be changed here, so the item is listed and no power or IR figure exists. It also failed record, since no record run was made.
+- fdl_g3's bands are fenced by lane column in the first global placement only. Inside a band a column spreads over the band's width, and no column was placed under its own tap bits. The outline was sized and declared on trial g3-t2, a placement without fences, spares or the scaled pins; g3-1 placed at -0.133 ns on it.
+- fdl_g3's routed netlist is proved in two steps, the second with registers free, because its 71 spare flops have no partner in the synthesized netlist. A copy with one gate changed ends that step in exit 2, no answer, not exit 1. The direct proof against the RTL had 2,067 points undecided after 20 minutes.
+- fdl_g3 has a third surviving mutant: history 4 read also while source 5 is issued, which changes only power. The bench's own step limit stays 600 at fdl_g3; sign-off's goal holds it to 472.
+- fdl_g3's clock tree reaches its clk registers at 1.972 to 2.482 ns at the slow corner; its floor was not derived. Its hand-off views, integration notes and abstract were not compared with a chip's needs.
 
 - Release 1.2's `make signoff` ran release runs only; the record rows of fdl, fdl_eco and fdl_rev2 come from release 1.1's record runs of the same layouts, and fdl_lp's were written again by a record run on commit 4debabb (section Status). The stepping's plan had `make signoff` run two sign-offs at a time; it runs one, as the build machine's notes ask.
 
@@ -93,20 +105,23 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, equivalence of the synthesized, routed, ECO and revision 2 netlists, and the low-power stepping's gated synthesis with its proof, placement, proof of the placed netlist, floorplan check and early sign-off |
+| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, equivalence of the synthesized, routed, ECO and revision 2 netlists, the low-power stepping's gated synthesis with its proof, placement, proof of the placed netlist, floorplan check and early sign-off, and the same for the derivative fdl_g3 together with its bench |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
 | `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
 | `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
 | `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
 | `make lp-synth`, `lp-place`, `lp`, `lp-views` | the low-power stepping: the gated synthesis of the patched RTL in `build/lp/synth`, and the flow on fdl_rev2's footprint in `build/lp/pnr` |
 | `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth`, `lp-equiv-placed` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its synthesized netlist against the patched RTL and of its routed (or, in CI, placed) netlist against the synthesized one |
+| `make g3-src`, `g3-model`, `g3-bench`, `g3-synth` | the derivative fdl_g3: its copy of the sources in `build/g3/src`, the model's self-checks on the cases for three groups, its bench through the sign-off command, and its gated synthesis |
+| `make g3-place`, `g3-lanes`, `g3`, `g3-views`, `g3-picture`, `g3-feeds` | its flow in `build/g3/pnr` on its own floorplan (`g3/settings.tcl`), where its lane columns lie, its views, and its feed points |
+| `make g3-check`, `g3-equiv`, `g3-early`, `g3-signoff` | its project checks with the spare count, the two-step proof of its routed netlist, and early or whole sign-off |
 | `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the four levels |
 | `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
 | `make signoff` | rebuilds the four levels, runs the project's own checks, the four equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2` and `fdl_lp`, one at a time (`SIGNOFF_JOBS`, 1 by default), and records their figures in `runs/signoff.csv`; with `SIGNOFF_FLAGS=--release` it compares them with the record instead |
 | `make release-check` | `signoff run --release` on each level, one at a time, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
-A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for release 1.2. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. The file is absent while nothing is open.
+A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for release 1.2. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. It now lists fdl_g3's three misses and nothing of the released levels.
 
 ## Documents
 
