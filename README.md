@@ -13,9 +13,9 @@ The picture is the routed base revision of the release build of commit 6b30b87, 
 - A fresh clone of commit 4debabb with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`: it rebuilt the four levels from synthesis to GDS, passed every project check and every equivalence proof, and ended with SIGNOFF PASS for each level in a release run, one at a time, with the lock compared: fdl 30 checks passed, fdl_eco 31, fdl_rev2 31 and fdl_lp 31.
 - Those release runs compared the figures with `runs/signoff.csv`, which record runs of the same layouts wrote: release 1.1's `make signoff` for fdl, fdl_eco and fdl_rev2, and the whole sign-off of trial lp-7 for fdl_lp (`runs/signoff_lp.rst`: SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules). The four final DEFs of the release build are the same files, byte for byte, as those layouts', and their GDS streams are equal record by record apart from dates (`scripts/compare_gds.py`). On commit 4debabb itself only fdl_lp had a record run as well (SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules, `runs/signoff.csv` unchanged): four record runs of about 70 minutes and four release runs, one at a time, did not fit the session, and the release runs leave the kit's extra DRC rules out.
 - fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked).
-- Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist), one message of the proof script, and add `scripts/compare_gds.py`; none changes what `make signoff` builds.
+- Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist, and the derivative fdl_g3), one message of the proof script, add `scripts/compare_gds.py`, and extend the flow by settings for the derivative, which the released levels leave off. A clean build of commit 4c4d749 gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as release 1.2's, so `make signoff` builds the same layouts.
 
-**The derivative `fdl_g3` is not signed off.** It is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts. Its outline is declared: core 2691.84 x 2154.60 um, die 2707.20 x 2169.72 um (5,873,866 um2), 65.96%, sized on the gated netlist of commit 2279930 and fixed in `g3/settings.tcl` at commit 67c8e17 (`doc/floorplan.rst`, section Derivative fdl_g3). The first full pass, run g3-1 at commit 1a61760, went to GDS, passed the project's checks and the two-step proof, and had one whole sign-off run: SIGNOFF FAIL, 27 checks passed, and power, ir and record failed, each listed in `signoff/pending` (the locked power workload names no run of the derivative's bench, whose workload run carries the 512-cycle pace, and no record run was made). Record: `runs/g3.rst`. Closure, the hand-off views for a chip, the integration notes and release 1.3 are still to come. A clean build of commit 4c4d749 gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as release 1.2's.
+**The derivative `fdl_g3` is not signed off.** It is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts. Its outline is declared: core 2691.84 x 2154.60 um, die 2707.20 x 2169.72 um (5,873,866 um2), 65.96%, sized on the gated netlist of commit 2279930 and fixed in `g3/settings.tcl` at commit 67c8e17 (`doc/floorplan.rst`, section Derivative fdl_g3). The first full pass, run g3-1 at commit 1a61760, went to GDS, passed the project's checks and the two-step proof, and had one whole sign-off run: SIGNOFF FAIL, 27 checks passed, and power, ir and record failed, each listed in `signoff/pending` (the locked power workload names no run of the derivative's bench, whose workload run carries the 512-cycle pace, and no record run was made). Record: `runs/g3.rst`. Closure, the hand-off views for a chip, the integration notes and release 1.3 are still to come.
 
 Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
 
