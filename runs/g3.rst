@@ -169,7 +169,7 @@ A partial run with the pending list in place (``--only power,ir,record``) showed
 CI
 --
 
-CI runs the derivative beside the other levels once the base's floorplan has given the pins: its bench through sign-off, its gated synthesis and the proof against its RTL, its placement, the floorplan and scan check, the proof of the placed netlist against the synthesized one, and early sign-off on the placed DEF. On commit 4c4d749, in a clean clone with an empty HOME, ``.ci/run`` passed in 1,543 s, 24 steps, while one DRC process of g3-1's sign-off still ran beside it. The derivative's job took 639 s on three cores in a clean clone of commit 1a61760 and placed the same DEF as g3-1.
+CI runs the derivative beside the other levels once the base's floorplan has given the pins: its bench through sign-off, its gated synthesis and the proof against its RTL, its placement, the floorplan and scan check, the proof of the placed netlist against the synthesized one, and early sign-off on the placed DEF. On commit 4c4d749, in a clean clone with an empty HOME, ``.ci/run`` passed in 1,543 s, 24 steps, while one DRC process of g3-1's sign-off still ran beside it. On commit 211bef5, with nothing else running, it passed in 1,427 s. The derivative's job took 639 s on three cores in a clean clone of commit 1a61760 and placed the same DEF as g3-1.
 
 A clean build of commit 4c4d749 (``make build/pnr/final.odb build/eco/final.odb build/rev2/layout/final.odb lp``) gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as the release 1.2 build of commit 4debabb, so the flow's new settings leave the released levels as they were.
 
