@@ -55,7 +55,7 @@ A band's area is its box between the macro rows (1,573.76 um wide, 335.52, 331.7
 
 The pins are the base's, on the same edges and in the same order (``lp/pins.tcl`` with ``PINS_SCALE``), each moved along its edge in proportion to the die and set on its layer's track: 147 ingress pins on the upper half of the west edge, 147 egress pins on its lower half, and 128 on the south edge west of x = 786 um. The grid keeps the base's layers, widths and pitches, laid by query over the new core: 27 TopMetal1 straps of each net. The feed points follow the chip's 200 um TopMetal2 pitch, 297 a net (``signoff/fdl_g3.feeds.toml``, ``make g3-feeds``).
 
-Spare cells are placed with the floorplan on a 220 um pitch, away from the core edge, the macros and their halos, and the west ends of the macro rows. Each of the 71 islands holds two sg13g2_inv_1, an sg13g2_nand2_1, an sg13g2_nor2_1, an sg13g2_mux2_1, an sg13g2_buf_1 and a flop, with two low ties and one high tie, 710 cells in all. Their places are listed in ``build/g3/pnr/1_spares.txt``. 49 grid points fell on a macro, a halo or a row end and were skipped. On the routed layout they take 10,048 um2, 0.51% of the cell area (``make g3-check-spares``). The spare flops are swapped to scan flops with the rest, keep their places, are stitched into chains 0 to 14, and hang on leaves of the ungated clk tree (R27).
+Spare cells are placed with the floorplan on a 220 um pitch, away from the core edge, the macros and their halos, and the west ends of the macro rows. Each of the 71 islands holds two sg13g2_inv_1, an sg13g2_nand2_1, an sg13g2_nor2_1, an sg13g2_mux2_1, an sg13g2_buf_1 and a flop, with two low ties and one high tie, 710 cells in all. Their places are listed in ``runs/g3_spares.txt``, a copy of the floorplan stage's list. 49 grid points fell on a macro, a halo or a row end and were skipped. On the routed layout they take 10,048 um2, 0.51% of the cell area (``make g3-check-spares``). The spare flops are swapped to scan flops with the rest, keep their places, are stitched into chains 0 to 14, and hang on leaves of the ungated clk tree (R27).
 
 Placement trials
 ----------------
@@ -90,7 +90,7 @@ g3-1a. With spares and the scaled pins the placer put group 1's lane 11 across t
 
 The placer weighs wire length only and does not see the macro rows as walls, so a group's logic can land in a neighbour's band. The placement was stopped.
 
-g3-t4. The first global placement now fences each band (``band_columns``): columns 3 to 5 of its group, the captures of its SRAMs and their fan-in cones, 15,749 to 15,963 cells a band, with every other cell kept out. The fences come down before the repairs, whose buffers belong to no band. Every band came to 50% use, 92 to 99% of each fenced column's registers in their band, and the columns 0 to 2 in the spine. The worst path is the reset synchronizer's output into ``u_coef.gen_bank[2].u_ram_hi.capture`` at -0.133 ns, 1.7% of the period and within the 5% that the outline needed, and the next ones are the SRAM reads at +0.33 ns. No tap fan-out to a column in the spine fails (R25), so no registered stage on a tap path was added. ``make g3-lanes`` prints where each column landed.
+g3-t4. The first global placement now fences each band (``band_columns``): columns 3 to 5 of its group, the captures of its SRAMs and their fan-in cones, 15,749 to 15,963 cells a band, with every other cell kept out. The fences come down before the repairs, whose buffers belong to no band. Every band came to 50% use, 92 to 99% of each fenced column's registers in their band, and the columns 0 to 2 in the spine. The worst path is the reset synchronizer's output into ``u_coef.gen_bank[2].u_ram_hi.capture`` at -0.133 ns, 1.7% of the period and within the 5% that the outline needed, and the next ones are the SRAM reads at +0.33 ns. No tap fan-out to a column in the spine fails (R25), so no registered stage on a tap path was added. ``make g3-lanes`` prints where each column landed (``runs/g3_lanes.rpt`` for g3-1).
 
 Outline
 -------
