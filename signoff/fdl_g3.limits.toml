@@ -76,9 +76,15 @@ max = 472
 figure = "bench_max_latency_cycles"
 max = 24
 
-# the power run: the workload run of the bench, on its steady window, at the typical corner
+# outline fixed at RTL freeze: die 2707.20 x 2169.72 um, 5:4 at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5872500
+max = 5875000
+
+# the power run: the workload run of the bench at the 512-cycle pace, on its steady window, at the typical corner
 [power]
-workload = "test=workload"
+workload = "test=workload,pace=512"
 from_ns = "activity_from_ns"
 to_ns = "activity_to_ns"
 mode = "func"
