@@ -1,11 +1,6 @@
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-[power]
-workload = "test=workload"
-from_ns = "activity_from_ns"
-to_ns = "activity_to_ns"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,4 +1,4 @@
-include = ["signoff/fdl.limits.toml", "signoff/fdl.feeds.toml", "signoff/fdl.common.toml"]
+include = ["signoff/fdl.limits.toml", "signoff/fdl.feeds.toml", "signoff/fdl.common.toml", "signoff/fdl.workload.toml"]
 name = "fdl_eco"
 design = "design.json"
 

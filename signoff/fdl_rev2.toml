@@ -1,4 +1,4 @@
-include = ["signoff/fdl.limits.toml", "signoff/fdl.feeds.toml", "signoff/fdl.common.toml"]
+include = ["signoff/fdl.limits.toml", "signoff/fdl.feeds.toml", "signoff/fdl.common.toml", "signoff/fdl.workload.toml"]
 name = "fdl_rev2"
 # Revision 2 names the patched RTL and bench, which make copies into build/rev2/src (make rev2-src).
 design = "eco/rev2/design.json"
