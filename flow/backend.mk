@@ -80,7 +80,7 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts global_route route repair_routed finish views picture check-clock-slew check-hold-buffers check-topmetal2 clock-report \
+.PHONY: cts global_route route repair_routed finish views picture unconstrained-report flow-check check-clock-slew check-hold-buffers check-topmetal2 clock-report \
     check-spares
 
 cts: $(PNR_DIR)/4_cts.odb
@@ -134,6 +134,18 @@ $(PNR_DIR)/final.gds: flow/merge_gds.py $(PNR_DIR)/final.odb
 # Each corner's view is written in a session of its own.
 $(PNR_DIR)/final_%.lib: flow/views.tcl $(PNR_DIR)/final.odb
 	VIEW_CORNER=$* $(BACKEND_RUN) -log $(PNR_DIR)/6_views_$*.log flow/views.tcl
+
+# The flow's own check of the routed layout: router violations, antennas, unrouted nets, unconstrained
+# endpoints and slack, each held at zero unless signoff/pending lists the miss.
+flow-check: $(PNR_DIR)/final.odb $(PNR_DIR)/final_func_unconstrained.rpt $(PNR_DIR)/final_shift_unconstrained.rpt
+	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending $(FINAL_FROM)
+
+# Endpoints that no constraint reaches, a mode a session, for the flow's own check.
+unconstrained-report: $(PNR_DIR)/final_func_unconstrained.rpt $(PNR_DIR)/final_shift_unconstrained.rpt
+
+$(PNR_DIR)/final_%_unconstrained.rpt: scripts/report_unconstrained.tcl $(PNR_DIR)/final.odb
+	REPORT_MODE=$* $(PIN_CPUS) $(PNR_CPUS) $(OPENROAD) -no_init -exit scripts/report_unconstrained.tcl \
+	    > $(PNR_DIR)/6_unconstrained_$*.log 2>&1 || { tail -n 5 $(PNR_DIR)/6_unconstrained_$*.log; exit 1; }
 
 # The picture is drawn by OpenROAD from the DEF.
 $(PNR_DIR)/final.png: flow/final_picture.tcl $(PNR_DIR)/final.odb
