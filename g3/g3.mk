@@ -57,7 +57,11 @@ G3_GATE_CELL ?= sg13g2_slgcp_1
 # enable joined over 16 flops, tree branches along the spine, the SRAM gates split by their column of
 # macros (six on each root, under the fanout limit of 8), and two rounds of routed repair.
 G3_PINS_DEF = $(PNR_DIR)/1_floorplan.def
-G3_FLOW_VARS = PNR_DIR=$(G3_PNR_DIR) PLACE_DB=$(G3_PNR_DIR)/3_place.odb SYNTH_NETLIST_FILES=$(G3_SYNTH_DIR)/fdl.v \
+# The layout repeats exactly only at a fixed thread count: run g3-1, the closed layout, was made with 8.
+# G3_PNR_CPUS names the cores that the backend is pinned to, and changes no result.
+G3_NUM_CORES = 8
+G3_PNR_CPUS ?= 0-7
+G3_FLOW_VARS = NUM_CORES=$(G3_NUM_CORES) PNR_CPUS=$(G3_PNR_CPUS) PNR_DIR=$(G3_PNR_DIR) PLACE_DB=$(G3_PNR_DIR)/3_place.odb SYNTH_NETLIST_FILES=$(G3_SYNTH_DIR)/fdl.v \
     FLOW_LEVEL_SETTINGS=g3/settings.tcl FLOORPLAN_PINS_DEF=$(G3_PINS_DEF) PINS_SCALE=1 \
     FUNC_SDC=constraints/fdl_lp_func.sdc SHIFT_SDC=constraints/fdl_lp_shift.sdc SDC_FILE=constraints/fdl_lp_func.sdc \
     VIEWS_SDC=constraints/fdl_func.sdc HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) \
@@ -65,7 +69,7 @@ G3_FLOW_VARS = PNR_DIR=$(G3_PNR_DIR) PLACE_DB=$(G3_PNR_DIR)/3_place.odb SYNTH_NE
 G3_FLOW_EXTRA ?=
 G3_MAKE = $(MAKE) --no-print-directory $(G3_FLOW_VARS)
 
-.PHONY: g3 g3-synth g3-floorplan g3-lanes g3-place g3-cts g3-global-route g3-views g3-picture g3-place-picture
+.PHONY: g3 g3-synth g3-floorplan g3-lanes g3-place g3-cts g3-global-route g3-routed g3-views g3-picture g3-place-picture
 
 g3-synth: $(G3_SYNTH_DIR)/fdl.v
 
@@ -91,6 +95,9 @@ g3-global-route: g3-cts
 	$(G3_MAKE) global_route
 g3: g3-synth $(PNR_DIR)/1_floorplan.odb
 	$(G3_MAKE) finish
+# To the extracted layout and its reports, without the GDS, for CI.
+g3-routed: g3-synth $(PNR_DIR)/1_floorplan.odb
+	$(G3_MAKE) $(G3_PNR_DIR)/final.odb
 g3-views: g3
 	$(G3_MAKE) $(G3_PNR_DIR)/final.gds $(G3_PNR_DIR)/final_slow.lib $(G3_PNR_DIR)/final_fast.lib
 g3-picture: g3
@@ -100,7 +107,7 @@ g3-picture: g3
 # The project's checks of the released flow, run on this level's layout in a make of their own, and the
 # count of the spare cells.
 G3_CHECKS = check-floorplan check-clock-slew check-hold-buffers check-topmetal2 check-spares
-.PHONY: g3-check g3-xcheck g3-scan-shift g3-clock-report g3-check-floorplan-placed g3-lanes-placed \
+.PHONY: g3-check g3-flow-check g3-xcheck g3-scan-shift g3-clock-report g3-check-floorplan-placed g3-lanes-placed \
     $(addprefix g3-,$(G3_CHECKS))
 
 $(addprefix g3-,$(G3_CHECKS)): g3-%: g3
@@ -115,7 +122,10 @@ g3-scan-shift: g3
 g3-clock-report: g3
 	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb clock-report
 
-g3-check: $(addprefix g3-,$(G3_CHECKS)) g3-xcheck g3-scan-shift
+g3-flow-check: g3-routed
+	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb flow-check
+
+g3-check: $(addprefix g3-,$(G3_CHECKS)) g3-flow-check g3-xcheck g3-scan-shift
 
 # The floorplan and scan check of the placement alone, for CI.
 g3-check-floorplan-placed: g3-place

@@ -39,7 +39,7 @@ REV2_CLOCK_REPORTS = $(foreach corner,slow fast,$(REV2_LAYOUT_DIR)/6_clock_tree_
 LP_PORT_ARRIVAL_LIMIT ?= 0.050
 LP_MAKE = $(MAKE) --no-print-directory $(LP_FLOW_VARS)
 
-.PHONY: lp lp-synth lp-place lp-cts lp-global-route lp-views lp-picture
+.PHONY: lp lp-synth lp-place lp-cts lp-global-route lp-routed lp-views lp-picture
 
 lp-synth: $(LP_SYNTH_DIR)/fdl.v
 
@@ -61,6 +61,9 @@ lp: lp-synth $(REV2_LAYOUT_DIR)/final.def $(REV2_CLOCK_REPORTS)
 	$(LP_MAKE) finish
 # The views and the picture are named file by file: in the level's own make, the targets views and
 # picture also carry the other levels' views, which would be rebuilt on this level's layout.
+# To the extracted layout and its reports, without the GDS, for CI.
+lp-routed: lp-synth $(REV2_LAYOUT_DIR)/final.def $(REV2_CLOCK_REPORTS)
+	$(LP_MAKE) $(LP_PNR_DIR)/final.odb
 lp-views: lp
 	$(LP_MAKE) $(LP_PNR_DIR)/final.gds $(LP_PNR_DIR)/final_slow.lib $(LP_PNR_DIR)/final_fast.lib
 lp-picture: lp
@@ -69,7 +72,7 @@ lp-picture: lp
 # CHECKS
 # The project's checks of the released flow, run on this level's layout in a make of their own.
 LP_CHECKS = check-floorplan check-clock-slew check-hold-buffers check-topmetal2
-.PHONY: lp-check lp-xcheck lp-scan-shift lp-clock-report lp-port-arrival rev2-clock-report $(addprefix lp-,$(LP_CHECKS))
+.PHONY: lp-check lp-flow-check lp-xcheck lp-scan-shift lp-clock-report lp-port-arrival rev2-clock-report $(addprefix lp-,$(LP_CHECKS))
 
 $(addprefix lp-,$(LP_CHECKS)): lp-%: lp
 	$(LP_MAKE) -o $(LP_PNR_DIR)/final.odb -o $(LP_PNR_DIR)/3_place.odb $*
@@ -101,7 +104,10 @@ lp-port-arrival: $(REV2_CLOCK_REPORTS) lp-clock-report
 	python3 scripts/compare_port_arrival.py --reference $(REV2_LAYOUT_DIR) --new $(LP_PNR_DIR) \
 	    --clocks "$(CLOCK_REPORT_CLOCKS)" --limit $(LP_PORT_ARRIVAL_LIMIT) --out $(LP_PNR_DIR)/port_arrival.rpt
 
-lp-check: $(addprefix lp-,$(LP_CHECKS)) lp-xcheck lp-scan-shift lp-port-arrival
+lp-flow-check: lp-routed
+	$(LP_MAKE) -o $(LP_PNR_DIR)/final.odb flow-check
+
+lp-check: $(addprefix lp-,$(LP_CHECKS)) lp-flow-check lp-xcheck lp-scan-shift lp-port-arrival
 
 # EQUIVALENCE
 # The routed netlist is proved against revision 2's patched RTL in two proofs: the synthesized netlist
