@@ -22,6 +22,10 @@ SIGNOFF_FLAGS ?= --record
 
 all: finish views
 
+# The hand-off views of every level. The targets views of the base, the ECO revision and revision 2 are
+# in their own makes.
+views: lp-views g3-views
+
 # SIMULATION AND SIGN-OFF
 model:
 	python3 -m unittest model/test_model.py
@@ -39,26 +43,28 @@ scan-shift: $(PNR_DIR)/final.odb
 xcheck:
 	tools/xcheck.sh . build/xcheck
 
-# The whole sign-off of the four levels, on a clean build of every stage, with the project's own checks
-# and the equivalence proofs of the four routed netlists. SIGNOFF_JOBS runs go side by side; the build
+# The whole sign-off of the five levels, on a clean build of every stage, with the project's own checks
+# and the equivalence proofs of the five routed netlists. SIGNOFF_JOBS runs go side by side; the build
 # machine's notes ask for one whole sign-off run at a time. Every run goes ahead, and the target fails
 # if any fails. With SIGNOFF_FLAGS=--release the runs compare with the record in place of writing it.
 SIGNOFF_JOBS ?= 1
-SIGNOFF_LEVELS = fdl fdl_eco fdl_rev2 fdl_lp
+SIGNOFF_LEVELS = fdl fdl_eco fdl_rev2 fdl_lp fdl_g3
 SIGNOFF_ARGS_fdl = $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/final
 SIGNOFF_ARGS_fdl_eco = $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D base=$(PNR_DIR)/final
 SIGNOFF_ARGS_fdl_rev2 = $(REV2_CONFIG) -D layout=$(REV2_LAYOUT_DIR)/final -D start=$(ECO_DIR)/final
 SIGNOFF_ARGS_fdl_lp = $(LP_CONFIG) -D layout=$(LP_PNR_DIR)/final -D start=$(REV2_LAYOUT_DIR)/final
+SIGNOFF_ARGS_fdl_g3 = $(G3_CONFIG) -D layout=$(G3_PNR_DIR)/final
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix release-,$(SIGNOFF_LEVELS))
 
 signoff: finish views picture check-floorplan check-clock-slew check-hold-buffers check-topmetal2 clock-report \
-        scan-shift xcheck eco eco-check rev2-views rev2-picture rev2-check lp-views lp-picture lp-lef lp-check
-	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending
+        flow-check scan-shift xcheck eco eco-check rev2-views rev2-picture rev2-check lp-views lp-picture lp-lef \
+        lp-check g3-views g3-picture g3-check g3-views-check
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_DIR=build/synth/equiv_routed
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=build/synth/equiv_eco
 	$(MAKE) rev2-equiv
 	$(MAKE) lp-equiv
+	$(MAKE) g3-equiv
 	mkdir -p build/signoff
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 

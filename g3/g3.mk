@@ -161,12 +161,27 @@ g3-equiv-placed: $(G3_PNR_DIR)/3_place.v $(G3_SRC)/applied
 	    EQUIV_NETLIST=$(G3_PNR_DIR)/3_place.v EQUIV_REFERENCE=$(G3_SYNTH_DIR)/fdl.v EQUIV_REFERENCE_MODE=replace \
 	    EQUIV_STAGES=$(G3_SYNTH_DIR)/hints EQUIV_DIR=$(G3_DIR)/equiv_placed
 
+# HAND-OFF
+# The abstract and the timing views against fdl_lp's, whose ports, sides, layers and pin order the
+# derivative keeps on its own die. The views are written in mode func, where the scan outputs are
+# constant and carry no arc. The pin table in doc/ is generated from the routed DEF.
+G3_DIE = 2707.20 2169.72
+.PHONY: g3-views-check g3-pins
+g3-views-check: g3-views lp-views
+	python3 scripts/check_views.py --lef $(G3_PNR_DIR)/final.lef --slow $(G3_PNR_DIR)/final_slow.lib \
+	    --fast $(G3_PNR_DIR)/final_fast.lib --die $(G3_DIE) --reference $(LP_PNR_DIR)/final.lef \
+	    --reference-slow $(LP_PNR_DIR)/final_slow.lib --reference-fast $(LP_PNR_DIR)/final_fast.lib \
+	    --held-outputs scan_out --out $(G3_PNR_DIR)/views_check.rpt
+
+g3-pins: g3
+	python3 scripts/pin_table.py $(G3_PNR_DIR)/final.def --out doc/pins_g3.csv --compare $(G3_PNR_DIR)/final.lef
+
 # SIGN-OFF
 .PHONY: g3-early g3-signoff
 g3-early: g3-place
 	$(SIGNOFF) run $(G3_CONFIG) --early $(G3_PNR_DIR)/3_place.def --out build/signoff/g3-early
 
-g3-signoff: g3-views g3-picture g3-check g3-equiv
+g3-signoff: g3-views g3-picture g3-check g3-views-check g3-equiv
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(G3_CONFIG) -D layout=$(G3_PNR_DIR)/final --out build/signoff/fdl_g3 > build/signoff/fdl_g3.log 2>&1; \
 	    status=$$?; tail -n 1 build/signoff/fdl_g3.log; exit $$status
