@@ -1,160 +1,199 @@
 #!/usr/bin/env bash
-# Every landing: model self-checks, bench and mutants, the bench at the other group counts, the flow
-# at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the
-# routed layout's own reports, the ECO stage on it with its reports, revision 2's model, bench and
-# ECO stage on the ECO layout with its reports, and equivalence of the synthesized, the routed, the
-# ECO and revision 2's netlist. The derivative fdl_g3 runs its bench, synthesis and proof, placement,
-# floorplan check, placed proof and early sign-off beside them.
+# Every landing: the function checks, and the five levels each to their extracted, routed layout with
+# the flow's own checks, early sign-off and the proof of their last netlist. The levels run side by side
+# on cores of their own, each layout at the thread count of its release build.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-SIGNOFF=${SIGNOFF:-signoff}
+export SIGNOFF=${SIGNOFF:-signoff}
 CONFIG=signoff/fdl.toml
 PNR_DIR=build/pnr
+ECO_DIR=build/eco
+REV2_DIR=build/rev2/layout
+LP_DIR=build/lp
+G3_DIR=build/g3
+LOGS=build/ci
 started=$(date +%s)
 steps=0
+failed=()
 listed=()
+
+stamp() {
+    echo "=== $1 ($(( $(date +%s) - started )) s)"
+}
 
 step() {
     steps=$((steps + 1))
     echo
-    echo "=== $1 ($(( $(date +%s) - started )) s)"
+    stamp "$1"
 }
 
-# MODEL
+# Each lane runs in the background, logs to a file of its own, and counts its steps there.
+lane() {
+    local name=$1
+    shift
+    ( set -euo pipefail; "$@" ) > $LOGS/$name.log 2>&1 &
+    eval "lane_$name=$!"
+}
+
+join_lane() {
+    local name=$1 pid status=0
+    eval "pid=\$lane_$name"
+    wait "$pid" || status=$?
+    step "lane $name: $(grep -c '^=== ' $LOGS/$name.log) steps, exit $status"
+    tail -n 30 $LOGS/$name.log
+    steps=$((steps + $(grep -c '^=== ' $LOGS/$name.log)))
+    test $status -eq 0 || failed+=("$name")
+}
+
+# A proof that fails counts as a miss only where signoff/pending lists it.
+proof() {
+    local key=$1
+    shift
+    stamp "equivalence: $key"
+    if ! make "$@"; then
+        grep -q "^$key " signoff/pending 2> /dev/null || return 1
+        echo "equivalence $key failed, a miss listed in signoff/pending"
+        echo "$key" >> $LOGS/listed.txt
+    fi
+}
+
+rm -rf $LOGS
+mkdir -p $LOGS
+touch $LOGS/listed.txt
+
+# SOURCES, MODEL AND SYNTHESIS
 step "reference model"
 python3 -m unittest model/test_model.py
 
-# LOW-POWER STEPPING: SYNTHESIS AND PROOF
-# These run beside the other levels, on cores of their own, and are waited for at the end.
-LP_DIR=build/lp
-mkdir -p $LP_DIR
-step "low-power stepping: gated synthesis and its proof, started in the background"
-( make rev2-src lp-synth && make lp-equiv-synth ) > $LP_DIR/ci_synth.log 2>&1 &
-lp_synth_job=$!
+step "revision 2 and fdl_g3 sources"
+make rev2-src g3-src
 
-# RTL AND BENCH
-step "sign-off: lock, design, bench, coverage, mutants"
-$SIGNOFF run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step "synthesis and floorplan of the base"
+make synth floorplan PNR_DIR=$PNR_DIR
 
-step "bench at GROUPS 1 and 3"
-make bench-groups
+# FUNCTION
+# The bench, coverage and mutants, the bench at the other group counts, revision 2's model and bench,
+# and fdl_lp's gated synthesis and its proof. This lane is not pinned.
+function_lane() {
+    stamp "sign-off: lock, design, bench, coverage, mutants"
+    $SIGNOFF run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# LAYOUT
-step "synthesis and placement"
-make synth place PNR_DIR=$PNR_DIR
+    stamp "bench at GROUPS 1 and 3"
+    make bench-groups
 
-step "floorplan and scan check"
-make check-floorplan PNR_DIR=$PNR_DIR
+    stamp "revision 2: patched model self-checks"
+    make rev2-model
 
-# DERIVATIVE fdl_g3
-# Its pins follow the base's floorplan, so it starts here, on cores of its own, and is waited for at the end.
-G3_DIR=build/g3
-mkdir -p $G3_DIR
-step "derivative: bench, gated synthesis and its proof, placement, floorplan check, proof of the placed netlist and early sign-off, started in the background"
-( make g3-src \
-      && $SIGNOFF run signoff/fdl_g3.toml --only lock,design,bench --out build/signoff/ci-g3-bench \
-      && make g3-synth \
-      && make g3-equiv-synth -o $G3_DIR/synth/fdl.v \
-      && make g3-place PNR_CPUS=12-14 NUM_CORES=3 -o $G3_DIR/synth/fdl.v -o $PNR_DIR/1_floorplan.odb \
-      && make g3-check-floorplan-placed -o $G3_DIR/synth/fdl.v -o $PNR_DIR/1_floorplan.odb -o $G3_DIR/pnr/3_place.odb \
-      && make g3-equiv-placed PNR_CPUS=12-14 NUM_CORES=3 -o $G3_DIR/pnr/3_place.odb -o $G3_DIR/synth/fdl.v \
-      && $SIGNOFF run signoff/fdl_g3.toml --early $G3_DIR/pnr/3_place.def --out build/signoff/ci-g3-early ) \
-    > $G3_DIR/ci.log 2>&1 &
-g3_job=$!
+    stamp "revision 2 sign-off: lock, design, bench (patched RTL and bench)"
+    $SIGNOFF run signoff/fdl_rev2.toml --only lock,design,bench --out build/signoff/ci-rev2-bench
 
-step "sign-off: early, on the placed layout"
-$SIGNOFF run $CONFIG --early $PNR_DIR/3_place.def --out build/signoff/ci-early
+    stamp "fdl_lp: gated synthesis and its proof"
+    make lp-synth
+    make lp-equiv-synth -o $LP_DIR/synth/fdl.v
+}
+step "function checks and fdl_lp's synthesis, started in the background"
+lane function function_lane
 
-step "clock tree, routing and the routed repair"
-make $PNR_DIR/final.odb PNR_DIR=$PNR_DIR
+# BASE, ECO REVISION AND REVISION 2, on cores 0 to 5
+base_lane() {
+    stamp "placement"
+    make place PNR_DIR=$PNR_DIR
 
-step "routed layout reports"
-python3 scripts/check_flow.py $PNR_DIR signoff/pending
+    stamp "floorplan and scan check"
+    make check-floorplan PNR_DIR=$PNR_DIR -o $PNR_DIR/3_place.odb
 
-# ECO REVISION
-ECO_DIR=build/eco
-step "ECO stage on the routed layout"
-make $ECO_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+    stamp "clock tree, routing and the routed repair"
+    make $PNR_DIR/final.odb PNR_DIR=$PNR_DIR
 
-step "ECO layout reports and instance share"
-make eco-check-reports eco-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+    stamp "flow check of the routed layout"
+    make flow-check PNR_DIR=$PNR_DIR -o $PNR_DIR/final.odb
 
-# REVISION 2
-REV2_DIR=build/rev2/layout
-step "revision 2: patched model self-checks"
-make rev2-model
+    stamp "ECO stage on the routed layout"
+    make $ECO_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 
-step "revision 2 sign-off: lock, design, bench (patched RTL and bench)"
-make rev2-src
-$SIGNOFF run signoff/fdl_rev2.toml --only lock,design,bench --out build/signoff/ci-rev2-bench
+    stamp "ECO layout reports and instance share"
+    make eco-check-reports eco-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 
-step "revision 2: ECO stage on the ECO layout"
-make $REV2_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+    stamp "revision 2: ECO stage on the ECO layout"
+    make $REV2_DIR/final.odb PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
 
-step "revision 2: layout reports and instance share"
-make rev2-check-reports rev2-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+    stamp "revision 2: layout reports and instance share"
+    make rev2-check-reports rev2-changes PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+}
+step "base, ECO revision and revision 2 layouts, started in the background"
+lane base base_lane
 
-# LOW-POWER STEPPING: PLACEMENT AND EARLY SIGN-OFF
-# Its pins come from revision 2's layout, so it starts here, beside the proofs below.
-step "low-power stepping: placement, proof of the placed netlist and early sign-off, started in the background"
-( wait_for_synth() { while kill -0 $lp_synth_job 2> /dev/null; do sleep 5; done; }
-  wait_for_synth
-  make lp-place PNR_CPUS=6-11 -o build/lp/synth/fdl.v \
-      && make lp-check-floorplan-placed \
-      && make lp-equiv-placed PNR_CPUS=6-11 -o $LP_DIR/pnr/3_place.odb -o build/lp/synth/fdl.v \
-      && $SIGNOFF run signoff/fdl_lp.toml --early $LP_DIR/pnr/3_place.def --out build/signoff/ci-lp-early ) \
-    > $LP_DIR/ci_place.log 2>&1 &
-lp_place_job=$!
+# fdl_g3, on cores 6 to 13
+# Its pins follow the base's floorplan, which is built above.
+g3_lane() {
+    stamp "fdl_g3 sign-off: lock, design, bench"
+    $SIGNOFF run signoff/fdl_g3.toml --only lock,design,bench --out build/signoff/ci-g3-bench
 
-# EQUIVALENCE
-step "equivalence of the synthesized netlist"
-if ! make equiv; then
-    grep -q '^equiv_synth ' signoff/pending || exit 1
-    echo "equivalence of the synthesized netlist failed, a miss listed in signoff/pending"
-    listed+=(equiv_synth)
-fi
+    stamp "fdl_g3: gated synthesis and its proof"
+    make g3-synth
+    make g3-equiv-synth -o $G3_DIR/synth/fdl.v
 
-step "equivalence of the routed netlist"
-if ! make equiv EQUIV_NETLIST=$PNR_DIR/final.v EQUIV_DIR=build/synth/equiv_routed; then
-    grep -q '^equiv_routed ' signoff/pending || exit 1
-    echo "equivalence of the routed netlist failed, a miss listed in signoff/pending"
-    listed+=(equiv_routed)
-fi
+    stamp "fdl_g3: placement, clock tree, routing and the routed repair"
+    make g3-routed G3_PNR_CPUS=6-13 -o $PNR_DIR/1_floorplan.odb
 
-step "equivalence of the ECO netlist"
-if ! make equiv EQUIV_NETLIST=$ECO_DIR/final.v EQUIV_DIR=build/synth/equiv_eco; then
-    grep -q '^equiv_eco ' signoff/pending || exit 1
-    echo "equivalence of the ECO netlist failed, a miss listed in signoff/pending"
-    listed+=(equiv_eco)
-fi
+    stamp "fdl_g3: floorplan and scan check, flow check"
+    make g3-check-floorplan-placed g3-flow-check G3_PNR_CPUS=6-13 -o g3-routed -o g3-place
 
-step "equivalence of revision 2's netlist with the patched RTL"
-if ! make rev2-equiv PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR; then
-    grep -q '^equiv_rev2 ' signoff/pending || exit 1
-    echo "equivalence of revision 2's netlist failed, a miss listed in signoff/pending"
-    listed+=(equiv_rev2)
-fi
+    stamp "fdl_g3: sign-off early, on the placed layout"
+    $SIGNOFF run signoff/fdl_g3.toml --early $G3_DIR/pnr/3_place.def --out build/signoff/ci-g3-early
 
-step "low-power stepping: gated synthesis and its proof"
-status=0
-wait $lp_synth_job || status=$?
-tail -n 25 $LP_DIR/ci_synth.log
-test $status -eq 0 || { echo "low-power stepping: synthesis or its proof failed"; exit 1; }
+    proof equiv_g3 g3-equiv G3_PNR_CPUS=6-13 -o g3 -o g3-equiv-synth
+}
+step "fdl_g3 layout, started in the background"
+lane g3 g3_lane
 
-step "low-power stepping: placement, floorplan check, proof of the placed netlist and early sign-off"
-status=0
-wait $lp_place_job || status=$?
-tail -n 25 $LP_DIR/ci_place.log
-test $status -eq 0 || { echo "low-power stepping: placement, its proof or early sign-off failed"; exit 1; }
+join_lane base
 
-step "derivative: bench, synthesis and its proof, placement, floorplan check, proof of the placed netlist and early sign-off"
-status=0
-wait $g3_job || status=$?
-tail -n 25 $G3_DIR/ci.log
-test $status -eq 0 || { echo "derivative: a step failed, see $G3_DIR/ci.log"; exit 1; }
+# fdl_lp, on cores 0 to 5
+# Its pins come from revision 2's layout, and its synthesis from the function lane.
+lp_lane() {
+    while kill -0 $lane_function 2> /dev/null; do sleep 5; done
+    grep -q '^=== fdl_lp: gated synthesis' $LOGS/function.log && test -s $LP_DIR/synth/fdl.v
 
+    stamp "fdl_lp: placement, clock tree, routing and the routed repair"
+    make lp-routed -o $LP_DIR/synth/fdl.v
+
+    stamp "fdl_lp: floorplan and scan check, flow check"
+    make lp-check-floorplan-placed lp-flow-check -o lp-routed -o lp-place
+
+    stamp "fdl_lp: sign-off early, on the placed layout"
+    $SIGNOFF run signoff/fdl_lp.toml --early $LP_DIR/pnr/3_place.def --out build/signoff/ci-lp-early
+
+    proof equiv_lp lp-equiv -o lp -o lp-equiv-synth
+}
+step "fdl_lp layout, started in the background"
+lane lp lp_lane
+
+# EARLY SIGN-OFF AND PROOFS OF THE BASE, THE ECO REVISION AND REVISION 2
+proof_lane() {
+    stamp "sign-off: early, on the placed layout"
+    $SIGNOFF run $CONFIG --early $PNR_DIR/3_place.def --out build/signoff/ci-early
+
+    proof equiv_synth equiv
+    proof equiv_routed equiv EQUIV_NETLIST=$PNR_DIR/final.v EQUIV_DIR=build/synth/equiv_routed
+    proof equiv_eco equiv EQUIV_NETLIST=$ECO_DIR/final.v EQUIV_DIR=build/synth/equiv_eco
+    proof equiv_rev2 rev2-equiv PNR_DIR=$PNR_DIR ECO_DIR=$ECO_DIR
+}
+step "early sign-off and the proofs of the base, the ECO revision and revision 2, started in the background"
+lane proofs proof_lane
+
+join_lane function
+join_lane proofs
+join_lane g3
+join_lane lp
+
+mapfile -t listed < $LOGS/listed.txt
 echo
 echo "ci: $(( $(date +%s) - started )) s"
 echo "listed misses: ${#listed[@]} ${listed[*]}"
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "failed lanes: ${failed[*]}"
+    exit 1
+fi
 echo "$((steps - ${#listed[@]})) passed, 0 failed"
