@@ -247,3 +247,55 @@ Clock
 ~~~~~
 
 The tree is built as for fdl_lp, with the inferred gates of one enable joined and branches along the spine. The twelve SRAM gates hang on two roots by the clk pin, split by their column of macros, six on each, since the core's middle would leave all twelve on one root, over the fanout limit of 8. In g3-1 each SRAM's clock leads the registers around it by 0.41 to 0.51 ns after the routed repair, and the worst clock-tree pin reaches 0.297 ns at the slow corner.
+
+Clock floor
+~~~~~~~~~~~
+
+In g3-1, clk enters at the south edge under the spine (x = 274.6 um) and reaches 11,976 registers and the twelve SRAMs. Three MAC group clock gates hold 2,580 registers each. 164 inferred gates hold 2,645 more, and 1,591 registers, the 71 spare flops among them, sit behind no gate. No register sits behind two gates, so every path from the pin passes at most one gate. Each SRAM has a gate of its own.
+
+=========================  =====  ==============================  ===========================  ==========================
+Gate above the register    Gates  Registers                       Farthest from the pin (um)   Levels at fanout 8
+=========================  =====  ==============================  ===========================  ==========================
+none                       none   1,591                           4,145.6                      4
+MAC group 0                1      2,580                           4,080.3                      4
+MAC group 1                1      2,580                           3,403.1                      4
+MAC group 2                1      2,580                           2,738.4                      4
+inferred                   164    2,645 (4 to 39 a gate)          4,113.0                      1 or 2
+SRAM                       12     12 SRAMs                        3,996.2                      none
+=========================  =====  ==============================  ===========================  ==========================
+
+Distances are Manhattan, from the centre of the clk pin to the clock pin of each sink. The farthest register is the spare flop ``spare_66_dfrbp`` at (2544.0, 1876.5) um, at the top of band A. The farthest functional one is ``u_coef.gen_bank[0].u_ram_hi.read_data[41]`` behind the inferred gate ``clockgate$_67`` (19 registers), and the farthest behind a group gate is ``gen_group[0].u_group.gen_lane[7].u_lane.partial_low[26]``. The farthest SRAM is coefficient bank 0 high (``u_coef.gen_bank[0].u_ram_hi.u_macro``). hclk enters at x = 631.2 um and reaches 89 registers within 198 um. 15 of them sit behind three inferred gates of 5 registers each.
+
+The wire figure holds for fdl_g3, since the derivative keeps the technology LEF, the flow's RC file, the clock layers (Metal4 and Metal5) and the slow Liberty of fdl. ``scripts/repeated_wire.tcl`` on these gives sg13g2_buf_16 at 164.3 ps/mm every 1.5 mm and 163.6 ps/mm every 2 mm (slew 0.150 and 0.235 ns), and 299.0 ps/mm every 400 um, as for fdl.
+
+Each of the three kinds of path has a floor of its own, counted as in fdl:
+
+==============================  =============  ============================================  ===========
+Farthest register               Distance (mm)  Parts (ns)                                    Floor (ns)
+==============================  =============  ============================================  ===========
+behind no gate                  4.15           0.06 + 0.68 + four levels 0.52                1.26
+behind an inferred gate         4.11           0.06 + 0.67 + gate 0.19 + two levels 0.26     1.18
+behind the MAC group 0 gate     4.08           0.06 + 0.67 + gate 0.19 + four levels 0.52    1.44
+==============================  =============  ============================================  ===========
+
+The group path sets the floor, as in fdl, although its register is not the farthest. The inferred gate adds a gate to the path of the farthest functional register, but its 19 registers need two fanout levels rather than four, so that path stays below the group path.
+
+=================================================  ===========  =================================================
+Part of the path to the farthest group register    Delay (ns)   Basis
+=================================================  ===========  =================================================
+clk port, driven by sg13g2_buf_8                   0.06         as in fdl
+4.08 mm of repeated Metal4 and Metal5 wire         0.67         164 ps/mm
+MAC group clock gate (sg13g2_slgcp_1)              0.19         as in fdl, measured in run25
+2,580 registers at fanout 8: four levels           0.52         0.13 ns a level, as in the hclk tree
+Floor                                              1.44
+=================================================  ===========  =================================================
+
+The distance alone sets 0.74 ns (4.15 mm to the spare flop, and the pin). As in fdl, the true floor lies between the two.
+
+The same parts measure differently on the extracted layout of g3-1 (slow corner, mode func, mean of early and late arrival). The loads beside the clk pin see 0.09 ns, because the pin's net also carries 1,043 um of wire to the tree's root (665 um and 0.06 ns in the release layout of fdl). The hclk pin, whose root stands 66 um away, sees 0.02 ns. The three group gates take 0.22 to 0.25 ns from CLK to GCLK (0.20 ns in the release layout of fdl), and the levels of the hclk tree take 0.125 to 0.137 ns. With the clk pin's 0.09 and the gate's 0.22, the floor would be 1.50 ns. The table keeps the figures of fdl so that the two floors compare.
+
+g3-1 reaches the clk registers 1.972 to 2.482 ns after the pin at the slow corner in mode func, each arrival the mean of early and late (``make g3-clock-report``, earliest ``u_core_regs.tau[29]``, latest ``u_combiner.inputs[19]``). That is 37% to 72% over the floor of 1.44 ns, against 21% to 54% for fdl. The floor rises by 0.06 ns over that of fdl, and the latest register by 0.36 ns. The latest register lies only 1,982 um from the pin, behind no gate, and is reached through eleven buffers, two of them a spine branch and its repeater. The farthest group register arrives at 2.09 ns, 45% over its floor. As in fdl, the builder balances every branch to the deepest one, so the latest arrival is set by the tree's balance and not by the distance.
+
+For hclk the floor is again its three fanout levels and the pin, 0.45 ns, since its 198 um of wire (0.03 ns) fit within those levels. g3-1 reaches its registers 0.403 to 0.461 ns after the pin. The earliest lies under the floor, mostly because its pin takes 0.02 ns and not 0.06 (0.41 ns with that figure). The latest sits behind an inferred gate, which takes 0.21 ns in place of a 0.13 ns level, and is 2% over the floor, where fdl reached 0.47 ns, 4% over.
+
+The sinks, distances and gates are counted by ``scripts/clock_distance.tcl`` in OpenROAD on the routed DEF (``make g3-clock-distance``, or ``make clock-distance`` for the base). It follows each clock from its pin through buffers, delay cells and clock gates, and stops with exit code 2 on a cell it does not know on a clock net. That was seen on a copy of the DEF with ``clkbuf_0_hclk`` turned into an sg13g2_and2_1, and it also stops on a missing port or a DEF it cannot read. On the release layout of fdl it finds fdl's counts (8,741 registers, two groups of 2,580, ten SRAMs) and 3,699 um to the same group 0 register, where section Clock tree gives 3,693 um. For hclk it finds 735 um there, not 814 um, and the source of the 814 um was not found. ``scripts/repeated_wire.tcl`` runs in the layout flow's tool as it stands, and the open OpenROAD build stops at its first RC command, which comes before any design is linked.

@@ -80,7 +80,7 @@ CLOCK_SLEW_LIMIT ?= 0.5
 HOLD_BUFFER_LIMIT ?= 2.0
 
 # STAGES
-.PHONY: cts global_route route repair_routed finish views picture unconstrained-report flow-check check-clock-slew check-hold-buffers check-topmetal2 clock-report \
+.PHONY: cts global_route route repair_routed finish views picture unconstrained-report flow-check clock-distance check-clock-slew check-hold-buffers check-topmetal2 clock-report \
     check-spares
 
 cts: $(PNR_DIR)/4_cts.odb
@@ -139,6 +139,12 @@ $(PNR_DIR)/final_%.lib: flow/views.tcl $(PNR_DIR)/final.odb
 # endpoints and slack, each held at zero unless signoff/pending lists the miss.
 flow-check: $(PNR_DIR)/final.odb $(PNR_DIR)/final_func_unconstrained.rpt $(PNR_DIR)/final_shift_unconstrained.rpt
 	python3 scripts/check_flow.py $(PNR_DIR) signoff/pending $(FINAL_FROM)
+
+# Each clock's sinks, gates and Manhattan distances from its pin, for the clock floor.
+clock-distance: $(PNR_DIR)/final.odb
+	$(OPENROAD) -no_init -exit -threads 1 scripts/clock_distance.tcl > $(PNR_DIR)/6_clock_distance.log 2>&1 \
+	    || { tail -n 5 $(PNR_DIR)/6_clock_distance.log; exit 1; }
+	grep -v '^\[INFO' $(PNR_DIR)/6_clock_distance.log | tail -n 40
 
 # Endpoints that no constraint reaches, a mode a session, for the flow's own check.
 unconstrained-report: $(PNR_DIR)/final_func_unconstrained.rpt $(PNR_DIR)/final_shift_unconstrained.rpt

@@ -107,7 +107,7 @@ g3-picture: g3
 # The project's checks of the released flow, run on this level's layout in a make of their own, and the
 # count of the spare cells.
 G3_CHECKS = check-floorplan check-clock-slew check-hold-buffers check-topmetal2 check-spares
-.PHONY: g3-check g3-flow-check g3-xcheck g3-scan-shift g3-clock-report g3-check-floorplan-placed g3-lanes-placed \
+.PHONY: g3-check g3-flow-check g3-xcheck g3-scan-shift g3-clock-report g3-clock-distance g3-check-floorplan-placed g3-lanes-placed \
     $(addprefix g3-,$(G3_CHECKS))
 
 $(addprefix g3-,$(G3_CHECKS)): g3-%: g3
@@ -121,6 +121,9 @@ g3-scan-shift: g3
 
 g3-clock-report: g3
 	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb clock-report
+
+g3-clock-distance: g3-routed
+	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb clock-distance
 
 g3-flow-check: g3-routed
 	$(G3_MAKE) -o $(G3_PNR_DIR)/final.odb flow-check
