@@ -34,6 +34,23 @@ fdl_eco,setup_slack_ns,0.110775
 fdl_eco,synth_cells,81293
 fdl_eco,timed_endpoints,46982
 fdl_eco,wire_length_um,5.31948e+06
+fdl_g3,bench_activity_from_ns,1.10825e+06
+fdl_g3,bench_activity_to_ns,3.18531e+06
+fdl_g3,bench_latency_cycles,16
+fdl_g3,bench_step_cycles,352
+fdl_g3,cell_area_um2,1.97326e+06
+fdl_g3,core_area_um2,5.79984e+06
+fdl_g3,die_area_um2,5.87387e+06
+fdl_g3,excepted_endpoints,37137
+fdl_g3,exceptions,18
+fdl_g3,hold_slack_ns,0.065857
+fdl_g3,max_delays_ns,67.8125
+fdl_g3,period_ns,7.8125
+fdl_g3,power_mw,105.827
+fdl_g3,setup_slack_ns,0.42037
+fdl_g3,synth_cells,109876
+fdl_g3,timed_endpoints,64065
+fdl_g3,wire_length_um,7.19655e+06
 fdl_lp,bench_activity_from_ns,1.10956e+06
 fdl_lp,bench_activity_to_ns,3.70585e+06
 fdl_lp,bench_latency_cycles,17
