@@ -187,7 +187,7 @@ The plan of the low-power stepping (level fdl_lp, revision 2 laid out again with
 Derivative fdl_g3
 -----------------
 
-The plan of the derivative fdl_g3 (revision 2 at GROUPS = 3 for 4 us steps) was reviewed in the same way. The last column names the check or run that covers each finding. Layout results are recorded in the run record Derivative fdl_g3, first pass.
+The plan of the derivative fdl_g3 (revision 2 at GROUPS = 3 for 4 us steps) was reviewed in the same way. The last column names the check or run that covers each finding. Layout results are recorded in the run record Derivative fdl_g3.
 
 .. list-table::
    :header-rows: 1
@@ -202,22 +202,22 @@ The plan of the derivative fdl_g3 (revision 2 at GROUPS = 3 for 4 us steps) was 
      - The locked ceiling of 232,000 cells, twice the estimate, did not bound what sign-off can run. Sign-off fits about 150,000 synthesized cells at 130 nm on the machines that run it, so a netlist well under the ceiling could still fail to sign off.
      - medium
      - The figure of 150,000 is stated in the Specification, and the synthesized count after clock gating and revision 2 is reported against it.
-     - The derivative's synthesis (``make g3-synth``), run record Derivative fdl_g3, first pass, section Synthesis: 109,876 standard cells, 73% of 150,000.
+     - The derivative's synthesis (``make g3-synth``), run record Derivative fdl_g3, section Synthesis: 109,876 standard cells, 73% of 150,000.
    * - R24
      - The plan sent every history word to all three bands. Each band then registered the four words of the other groups' sources, which it never selects: 576 bits and about 1,150 flops in all.
      - medium
      - Each band captures only its own pair of history memories. No history or coefficient word leaves its band.
-     - The synthesized netlist and the placed layout, in which no band may hold a history stage for another band's sources (run record Derivative fdl_g3, first pass, sections Synthesis and Placement trials). In the RTL the history unit's source selection for group g takes only history memories 2g and 2g + 1.
+     - The synthesized netlist and the placed layout, in which no band may hold a history stage for another band's sources (run record Derivative fdl_g3, sections Synthesis and Placement trials). In the RTL the history unit's source selection for group g takes only history memories 2g and 2g + 1.
    * - R25
      - Bands of about 325 x 1,575 um hold 512,000 um2, and twelve lanes of 31,000 um2 fill 73% of that before their registers are counted.
      - medium
      - Each band's content is budgeted against the base's measured fill before the outline is fixed. Whole lane columns go to the spine, chosen by their tap bits. A column whose tap fan-out fails placed timing gets a registered stage in a derivative RTL patch.
-     - Placed timing at the slow corner, run record Derivative fdl_g3, first pass, sections Floorplan and band budget and Placement trials. Trial g3-t1 failed setup by 1.403 ns on the COEF read-back path, which the read-back patch registers, and g3-t2 then placed at +0.111 ns. Without constraints the placer scattered the columns and once put a lane across a back-to-back pair (-1.139 ns), so the first global placement fences columns 3 to 5 into each band, and columns 0 to 2 go to the spine (g3-t4 and g3-1: -0.133 ns, each band at 50% use). No tap fan-out to a column in the spine fails, so no tap stage was added. ``make g3-lanes`` lists where each column lies.
+     - Placed timing at the slow corner, run record Derivative fdl_g3, sections Floorplan and band budget and Placement trials. Trial g3-t1 failed setup by 1.403 ns on the COEF read-back path, which the read-back patch registers, and g3-t2 then placed at +0.111 ns. Without constraints the placer scattered the columns and once put a lane across a back-to-back pair (-1.139 ns), so the first global placement fences columns 3 to 5 into each band, and columns 0 to 2 go to the spine (g3-t4 and g3-1: -0.133 ns, each band at 50% use). No tap fan-out to a column in the spine fails, so no tap stage was added. ``make g3-lanes`` lists where each column lies.
    * - R26
      - The workload's pace of 640 cycles is fixed in the locked bench, so the workload run could not send steps at the 512-cycle pace of fdl_g3.
      - medium
-     - A derivative bench patch reads the pace from ``+pace=N``, with a default of 640, and fdl_g3 runs the workload with ``+pace=512``. The locked files are unchanged.
-     - The derivative's bench through sign-off (``make g3-bench``), which passed twice with ``step_cycles`` 352 and ``latency_cycles`` 16, and the lock check in the sign-off of every level.
+     - A derivative bench patch gives the bench a pace (``+pace=N``, 512 by default), at which the workload run steps, and takes the step limit from it (the pace less 40 cycles). The lock names the power run ``test=workload,pace=512``. The released bench is unchanged.
+     - The derivative's bench through sign-off (``make g3-bench``), which passed with ``step_cycles`` 352 and ``latency_cycles`` 16 and a limit of 472 in each run, the record run of fdl_g3 (run record Derivative fdl_g3, section Closure), a run by hand at a pace of 380 cycles that failed on the limit, and the lock check in the sign-off of every level.
    * - R27
      - A spare scan flop with its clock, scan input and scan enable tied sits in no chain and is never clocked.
      - low

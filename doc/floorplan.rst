@@ -197,7 +197,7 @@ The check reads the placed DEF and the flow settings in OpenROAD, prints PASS or
 Derivative fdl_g3
 -----------------
 
-``fdl_g3`` has three MAC groups and twelve SRAMs, and a floorplan of its own that the released scripts build from the settings in ``g3/settings.tcl``. Six SRAM rows stand flush with the east edge, and each group's lanes sit in a band between its coefficient bank and its history pair, so that no history or coefficient word leaves its band. The spine on the west carries the samples of the k = 0 taps, the wave former's writes and the partials, as in fdl. The figures below come from the first full pass, run g3-1, in the run record Derivative fdl_g3, first pass.
+``fdl_g3`` has three MAC groups and twelve SRAMs, and a floorplan of its own that the released scripts build from the settings in ``g3/settings.tcl``. Six SRAM rows stand flush with the east edge, and each group's lanes sit in a band between its coefficient bank and its history pair, so that no history or coefficient word leaves its band. The spine on the west carries the samples of the k = 0 taps, the wave former's writes and the partials, as in fdl. The figures below come from the first full pass, run g3-1, in the run record Derivative fdl_g3.
 
 Outline
 ~~~~~~~

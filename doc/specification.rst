@@ -330,7 +330,7 @@ Cycle budget at GROUPS = 3
 
 The pipeline is that of GROUPS = 2 (section Cycle budget at GROUPS = 2). Only the tail is one cycle shorter, because a group issues two k = 0 taps instead of three. The latency is therefore 16 cycles. A step takes 168 x 2 = 336 words, the 7-cycle pause for the snapshot and the same 9 cycles of fill, drain and history writes, which is 352 cycles.
 
-The base's step limit of 600 leaves 40 cycles of its 640-cycle step. fdl_g3 keeps the same margin, so ``sol_in_ready`` must rise for beat 3 within 512 - 40 = 472 cycles. Sign-off holds both goals. Its bench check at GROUPS = 3 was run twice, and both runs passed:
+The base's step limit of 600 leaves 40 cycles of its 640-cycle step. fdl_g3 keeps the same margin, so ``sol_in_ready`` must rise for beat 3 within 512 - 40 = 472 cycles. Sign-off holds both goals, and the record run of fdl_g3 gave:
 
 ==============  =====  ======
 Figure          Goal   Result
@@ -339,14 +339,14 @@ step_cycles     472    352
 latency_cycles  24     16
 ==============  =====  ======
 
-The workload run sends beat 3 of a step no earlier than 640 cycles after the last one, unless ``+pace=N`` sets another pace. fdl_g3 runs it at 512. The accumulator-overflow case of ``test=limits`` sends 144 x GROUPS / 6 full-scale steps, which is 48 at GROUPS = 2 and 72 at GROUPS = 3. A lane sums two sources at three groups, and in 48 steps it did not wrap.
+The derivative's bench has a pace, 512 cycles unless ``+pace=N`` sets another. The workload run sends beat 3 of a step no earlier than the pace after the last one, and the bench's own step limit is the pace less 40 cycles unless ``+step_limit=N`` is given, so 472 in every run of fdl_g3 and 600 at the base's 640. The accumulator-overflow case of ``test=limits`` sends 144 x GROUPS / 6 full-scale steps, which is 48 at GROUPS = 2 and 72 at GROUPS = 3. A lane sums two sources at three groups, and in 48 steps it did not wrap.
 
 Coefficient read-back
 ~~~~~~~~~~~~~~~~~~~~~
 
 A host read of the COEF window passes two more registers than at the other levels. Each bank registers the requested field beside its memories, and the requested bank is then picked into a second register. Bank and field are held from the request to the completion, which comes six ``clk`` cycles after the request instead of four. On the AHB side the wait grows by these two cycles (15.6 ns), which is less than one ``hclk`` cycle.
 
-Without these registers the read-back mux spans the height of the core. In the first placement of the derivative it failed setup by 1.403 ns at the slow corner, on the path from ``u_core_regs.coef_request_field`` to ``u_core_regs.host_rdata``. With the two registers the worst setup after placement is +0.111 ns. The trials are in the run record Derivative fdl_g3, first pass, section Placement trials.
+Without these registers the read-back mux spans the height of the core. In the first placement of the derivative it failed setup by 1.403 ns at the slow corner, on the path from ``u_core_regs.coef_request_field`` to ``u_core_regs.host_rdata``. With the two registers the worst setup after placement is +0.111 ns. The trials are in the run record Derivative fdl_g3, section Placement trials.
 
 Size
 ~~~~

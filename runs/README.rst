@@ -496,3 +496,13 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 3.71
      - `fdl_g3 first pass <g3.rst>`_
+   * - g3-r1
+     - record run of fdl_g3 on g3-1's layout with the changed lock, the step limit from the pace, and no pending row (working build of commit 1f53f05, rebuilt from placement byte for byte); CI in a clean clone rebuilt the same final DEF
+     - whole sign-off with --record: SIGNOFF PASS fdl_g3, 29 passed; power 105.83 mW, drop 0.097%
+     - +0.420 (sign-off)
+     - 0
+     - +0.066 (60 ps, shift fast)
+     - 13 / 0
+     - 0
+     - 3.71
+     - `fdl_g3 closure <g3.rst>`_

@@ -1,7 +1,7 @@
-Derivative fdl_g3, first pass
-=============================
+Derivative fdl_g3
+=================
 
-fdl_g3 is revision 2 at GROUPS = 3, with twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles of clk). This record takes it from its sources to a first whole sign-off. Every run below was made on 27 December in the build folders of the working tree (``build/g3``), with the flow and settings of the commit named at each run. The layout of the first full pass, g3-1, is what ``make g3`` builds at commit 1a61760.
+fdl_g3 is revision 2 at GROUPS = 3, with twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles of clk). This record takes it from its sources to a first whole sign-off (sections Synthesis to Not run in the first pass) and then to closure (section Closure). Every run below was made on 27 December in the build folders of the working tree (``build/g3``), with the flow and settings of the commit named at each run. The layout of the first full pass, g3-1, is what ``make g3`` builds at commit 1a61760.
 
 Synthesis
 ---------
@@ -173,8 +173,108 @@ CI runs the derivative beside the other levels once the base's floorplan has giv
 
 A clean build of commit 4c4d749 (``make build/pnr/final.odb build/eco/final.odb build/rev2/layout/final.odb lp``) gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as the release 1.2 build of commit 4debabb, so the flow's new settings leave the released levels as they were.
 
-Not run
+
+Closure
 -------
+
+Closure changed no RTL, floorplan or layout setting. The layout of g3-1 is the closed layout: the flow at 8 threads rebuilt it from placement on a new checkout, and CI rebuilt it from synthesis in a clean clone, each time to the same final DEF byte for byte (sha256 dca86c2d...). What changed is the lock, the bench patch's step limit, the flow's checks and the hand-off.
+
+=========  ==========================================================  ==================================================================
+Run        What                                                        Result
+=========  ==========================================================  ==================================================================
+g3-p1      ``--only power,ir`` on g3-1 with the changed lock            power 105.83 mW, drop 0.092% VDD, 0.097% VSS; both failed only on
+                                                                        their pending rows, which were then removed
+g3-r1      whole run with ``--record`` on g3-1, lock compared            SIGNOFF PASS fdl_g3, 29 passed, 64 minutes; 17 figures recorded
+ci-22      CI in a clean clone of 409b66a with 6216a71's CI script,     passed in 1,750 s, 41 steps; the five final DEFs as released
+           beside g3-r1
+=========  ==========================================================  ==================================================================
+
+Lock and limits
+~~~~~~~~~~~~~~~
+
+The changed ``signoff/fdl_g3.limits.toml`` (commit f6c01cd) names the power run ``test=workload,pace=512`` and holds the declared outline as the goal ``die_area_um2`` of 5,872,500 to 5,875,000 um2. ``signoff lock`` passes (27 locked files), and a lock-only run of each of the five levels passes. The shared settings named the base's power run as well, which sign-off refuses as a second value, so the base, the ECO revision and revision 2 take theirs from ``signoff/fdl.workload.toml`` (commit 4619849).
+
+Step limit
+~~~~~~~~~~
+
+The derivative's bench patch now has a pace, 512 cycles by default and ``+pace=N`` for another, at which the workload run sends its steps, and each run's step limit is the pace less 40 cycles unless ``+step_limit`` is given (commit df3bd2b). The run names are unchanged. Every one of the 12 runs in sign-off printed ``INFO pace 512 cycles, step limit 472 cycles`` and passed. Run by hand in the simulator (tools notes, section Step limit of the derivative's bench), the workload run passed at ``+pace=640`` with a limit of 600, and failed at ``+pace=380``, whose limit of 340 is under the 352-cycle step::
+
+    INFO pace 380 cycles, step limit 340 cycles
+    ERROR at 1110911.529 ns, clk cycle 142133: sol_in_ready low for beat 3 at cycle 341 after the last step, with its egress taken
+    BENCH FAIL test workload: 1 errors, the first is printed above
+
+Power and IR
+~~~~~~~~~~~~
+
+With the run named, power and IR passed on g3-1 (run g3-p1, then g3-r1 with the same figures). The breakdown by part, unit and clock beside fdl_lp's is in runs/power.rst, section Derivative fdl_g3. The static drop from the 297 feed points a net is 0.092% on VDD and 0.097% on VSS, both at an SRAM clock tap by the south edge, under the specification's 3% and under the block's 2% share that the Integration notes give the chip. The grid was therefore left as it is.
+
+==========================  ===============  ============
+Figure                      fdl_g3           fdl_lp
+==========================  ===============  ============
+Power, typical              105.83 mW        89.49 mW
+Clock tree and gates        25.26 mW         19.81 mW
+Flops                       45.42 mW         36.40 mW
+Other logic                 18.13 mW         14.96 mW
+SRAMs                       17.02 mW         18.32 mW
+Per MAC group               20.1 to 21.2 mW  24.4 to 24.6 mW
+Static drop, VDD / VSS      0.092% / 0.097%  0.097%
+==========================  ===============  ============
+
+Clock tree
+~~~~~~~~~~
+
+The clk floor of the new die is 1.44 ns (Floorplan document, section Derivative fdl_g3, Clock floor): 4.08 mm to the farthest group register, its group gate and four fanout levels, against fdl's 1.38 ns. g3-1's latest clk register arrives at 2.482 ns at the slow corner, 72% over it, against 54% in fdl. The latest register lies only 1,982 um from the pin, so the tree's balance and not the distance sets it. No check failed on the tree (clock slew 0.297 ns, port skew 0.349 ns in func and 0.364 ns in shift against 0.5 ns), so no new tree was built. The skew of 0.510 ns and the port skew of 0.364 ns are in the Integration notes.
+
+Flow check and CI
+~~~~~~~~~~~~~~~~~
+
+The flow's own check of a routed layout (``make flow-check``, ``lp-flow-check``, ``g3-flow-check``) now also counts unconstrained endpoints, mode by mode, and reads the level's last routed stage. On g3-1 it gives 0 router violations, 0 antennas, 0 unrouted nets, 0 unconstrained endpoints in func and shift, and non-negative slack in all four scenes. With the AHB output delays taken out of the func constraints it counted 34 unconstrained endpoints (hrdata, hready, hresp) and failed.
+
+CI routes all five levels at full size (commit 6216a71). The base, the ECO revision and revision 2 run on cores 0 to 5, fdl_g3 on cores 6 to 13 at its 8 threads, and fdl_lp on cores 0 to 5 once revision 2's layout is there, with the function checks and the proofs beside them. The run ci-22 passed in 1,750 s, 41 steps, while g3-r1 ran beside it, so the figure is not that of an idle machine. Its final DEFs were release 1.2's for the four released levels and g3-1's for fdl_g3, byte for byte. The lanes took, beside g3-r1:
+
+===========  ======================================================================  ==============
+Lane         Steps                                                                   Last step (s)
+===========  ======================================================================  ==============
+base         placement, floorplan check, routing, flow check, ECO, revision 2        1,170
+fdl_g3       bench, synthesis and proof, routing, checks, early sign-off, proof      1,031
+function     bench, coverage, mutants, other GROUPS, revision 2 bench, fdl_lp synth  671
+proofs       early sign-off, four proofs                                             1,346
+fdl_lp       routing, checks, early sign-off, two-step proof                         1,746
+===========  ======================================================================  ==============
+
+The last step's start is given, since a lane is waited for only after the lanes before it. The whole run ended at 1,750 s.
+
+fdl_lp cannot start before revision 2's layout, whose pins it takes, so the base lane and fdl_lp's routing are the critical path.
+
+Hand-off
+~~~~~~~~
+
+``make views`` now builds the views of the five levels. ``make g3-views-check`` (``scripts/check_views.py``) holds fdl_g3's abstract and both timing views to its die and to fdl_lp's ports, sides, layers and pin order, obstructions on Metal1 to Metal5 over the core, supply pins on TopMetal1 alone and nothing on TopMetal2, and checks each view's cell, pins, clocks, arcs and corner. It passes 25 checks on g3-1 with the 16 scan outputs allowed by name, which carry no arc in a view written in mode func, as in fdl_lp's. It failed on each bad copy tried: a pin on another edge, a TopMetal2 obstruction, the slow view given as the fast one, a pin left out of a view, a wrong die, a cut obstruction, a strap on Metal5, a clock mark removed, a setup arc removed, a short table and a truncated view. ``doc/pins_g3.csv`` is generated from the routed DEF (``make g3-pins``) and compared with the LEF: the same 422 pins, 294 on the west edge and 128 on the south edge. The Integration notes have a section for the chip that carries fdl_g3.
+
+Record run
+~~~~~~~~~~
+
+g3-r1 (``signoff run signoff/fdl_g3.toml -D layout=build/g3/pnr/final --record``, working build of commit 1f53f05, lock compared, no pending row) ended::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fdl_g3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its DRC, with the kit's extra rules, took 3,857 s of the 64 minutes. Its figures are those of the first whole run on the same layout, now with power 105.83 mW and the die area goal: setup +0.420 ns (func, slow), hold +0.066 ns at 60 ps (shift, fast), step 352 and latency 16 cycles, die 5,873,866 um2, 139,353 cells placed, 65.08% utilization, clock skew 0.510 ns, port skew 0.364 ns, mutants 28 of 30 and 19 of 20, lines 99.45% and branches 96.89%. The rows were committed in c322a70.
+
+Open after closure
+~~~~~~~~~~~~~~~~~~
+
+- Mutant 7 (history 4 read also while source 5 is issued) still survives in g3-r1. It changes only reads that no output uses, which sign-off sets aside when its analysis finishes, and on fdl_g3 that analysis did not finish. The bench may not reach inside the unit, so no test at the ports can see it.
+- The band fences still hold columns by cone and not under their tap bits, and the columns spread within a band and in the spine as the first pass found. Closure built no new placement, since g3-1 met timing with +0.420 ns.
+- The outline stays the one sized on g3-t2. g3-1 on it routed with 65.08% utilization and +0.420 ns, and the outline is now the locked goal.
+- A changed gate still ends the second proof step in exit 2 rather than exit 1; it fails in either case, and closure did not try the proof again on a broken copy.
+- The views are written in mode func, so they hold no arc of scan shift, and the chip cannot time shift across the block from them. The AHB outputs are driven by sg13g2_buf_1 (a 0.3 pF load limit in the views, against fdl_lp's 1.2 pF), which the sign-off port load of 10 fF let the flow keep.
+
+Not run in the first pass
+-------------------------
+
+These items stand as the first pass left them; section Closure says what became of each.
 
 - The whole sign-off ran once, on g3-1, and no check was repaired after it. Closure, the hand-off views' comparison with a chip's needs, the integration notes and release 1.3 are left to a later step.
 - The band fences hold lane columns by their registers and fan-in cones, not by where each column's tap bits leave its SRAM. Within a band a column spreads over its width (its registers' mean x lies up to 870 um from its tap bits), and in the spine the columns of a band spread over 180 to 840 um.

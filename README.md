@@ -15,7 +15,9 @@ The picture is the routed base revision of the release build of commit 6b30b87, 
 - fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked).
 - Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist, and the derivative fdl_g3), one message of the proof script, add `scripts/compare_gds.py`, and extend the flow by settings for the derivative, which the released levels leave off. A clean build of commit 4c4d749 gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as release 1.2's, so `make signoff` builds the same layouts.
 
-**The derivative `fdl_g3` is not signed off.** It is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts. Its outline is declared: core 2691.84 x 2154.60 um, die 2707.20 x 2169.72 um (5,873,866 um2), 65.96%, sized on the gated netlist of commit 2279930 and fixed in `g3/settings.tcl` at commit 67c8e17 (`doc/floorplan.rst`, section Derivative fdl_g3). The first full pass, run g3-1 at commit 1a61760, went to GDS, passed the project's checks and the two-step proof, and had one whole sign-off run: SIGNOFF FAIL, 27 checks passed, and power, ir and record failed, each listed in `signoff/pending` (the locked power workload names no run of the derivative's bench, whose workload run carries the 512-cycle pace, and no record run was made). Record: `runs/g3.rst`. Closure, the hand-off views for a chip, the integration notes and release 1.3 are still to come.
+**The derivative `fdl_g3` is closed: SIGNOFF PASS fdl_g3, 29 checks passed, in its record run g3-r1 with the lock compared and no pending row** (working build of commit 1f53f05, rows in `runs/signoff.csv` from commit c322a70). It is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts, with the outline declared at RTL freeze (section RTL freeze). Its closed layout is that of run g3-1 (commit 1a61760), which the flow at its pinned 8 threads builds again byte for byte. Its hand-off views, their check against fdl_lp's, its pin table and its integration notes are in (`doc/integration.rst`, section Derivative fdl_g3). Records: `runs/g3.rst` (sections First full pass to Closure) and `runs/power.rst`.
+
+**Release 1.3, with the five levels, is not declared yet.** Its release build of commit c322a70 is recorded in section Release 1.3 below once it has run.
 
 Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
 
@@ -23,10 +25,10 @@ The RTL, the base revision's constraints and flow scripts, its clock tree and it
 
 Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06, whose layouts the release 1.2 build of commit 4debabb gave again; its release runs and project checks gave the same figures (`runs/signoff_release12.rst`). Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`), and the release 1.2 build, whose fdl_lp layout is lp-7's, gave the same figures in its release run and project checks.
 
-| Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | fdl_g3 (not signed off) | Source |
+| Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | fdl_g3 | Source |
 |---|---|---|---|---|---|---|---|
-| Power on the steady workload, typical corner | fdl_lp: at most 89.9 mW, aim 85 mW | 99.7 mW | 99.6 mW | 99.9 mW | 89.49 mW | not measured: the locked workload name matches no run of its bench (listed) | sign-off power; `runs/power.rst` |
-| Step time (`bench_max_step_cycles`) | 600 cycles; fdl_g3 472 | 520 | 520 | 520 | 520 | 352 (goal 472) | sign-off bench, RTL and gate netlists |
+| Power on the steady workload, typical corner | fdl_lp: at most 89.9 mW, aim 85 mW | 99.7 mW | 99.6 mW | 99.9 mW | 89.49 mW | 105.83 mW on its run at the 512-cycle pace (no goal) | sign-off power; `runs/power.rst` |
+| Step time (`bench_max_step_cycles`) | 600 cycles; fdl_g3 472 | 520 | 520 | 520 | 520 | 352 (goal 472, the bench's own limit 472) | sign-off bench, RTL and gate netlists |
 | Latency (`bench_max_latency_cycles`) | 24 cycles | 17 | 17 | 17 | 17 | 16 | sign-off bench, RTL and gate netlists |
 | Setup WNS, every mode and corner, 5% OCV, 0.25 ns | >= 0 | +0.172 ns (func, slow) | +0.111 ns (func, slow) | +0.100 ns (func, slow) | +0.196 ns (func, slow) | +0.420 ns (func, slow) | sign-off slack |
 | Hold WNS, every mode and corner | >= 0 | +0.099 ns at 40 ps (fast) | +0.094 ns at 60 ps (fast) | +0.094 ns at 60 ps (fast) | +0.089 ns at 60 ps (fast) | +0.066 ns at 60 ps (shift, fast) | sign-off slack |
@@ -36,14 +38,15 @@ Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b8
 | Hold cells | < 2% of cell area | 1.08% | 1.18% | 1.19% | 0.97% | 0.98% | `make check-hold-buffers`, `eco-check`, `rev2-check`, `lp-check` |
 | Instances added, resized, moved or removed | fdl_eco 3% of fdl's 101,523; fdl_rev2 0.5% of fdl_eco's 102,039; none for fdl_lp | - | 686, 0.68% (sign-off's goal reads 0.75%, counting 73 resized cells that also moved twice) | 211, 0.21% (206 added, 5 resized in place, none moved or removed) | laid out anew | laid out anew | `make eco-changes`, `make rev2-changes`, sign-off goals |
 | Die, pins and pin order against fdl_rev2 | same | - | - | - | same (sign-off frozen: ports, pins, pin order, outline) | own die; fdl's pins in their order on the same edges, moved in proportion | sign-off frozen |
-| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 5,873,866 um2, declared (not yet a goal) | sign-off goal `die_area_um2` |
-| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | 0.097% | not measured, as power (listed) | sign-off ir |
+| Die area (outline frozen at RTL freeze) | 4,569,000 to 4,571,500 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 4,570,234 um2 | 5,873,866 um2 (goal 5,872,500 to 5,875,000) | sign-off goal `die_area_um2` |
+| Static IR drop per rail, 200 um TopMetal2 feed pitch | 3% | 0.118% | 0.118% | 0.118% | 0.097% | 0.097% (its own feed points; block share 2%) | sign-off ir |
 | Utilization (cells and SRAMs over core), 5:4 | 66% | 66.06% planned, 64.97% routed | 65.07% routed | 65.13% routed | 64.65% routed | 65.96% planned, 65.08% routed | floorplan log, sign-off placement |
 | Router DRC, antennas, LVS, KLayout DRC | 0 | 0 each | 0 each | 0 each | 0 each | 0 each | sign-off routing, antenna, lvs, drc |
 | Scan chains, shift of the routed netlist | 16 chains, every flop | 16 chains, 8,830 flops | 16 chains, 8,830 flops | 16 chains, 8,846 flops, none on chain 15 added | 16 chains, 8,846 flops | 16 chains, 12,065 flops (71 of them spare) | `make scan-shift`, `eco-check`, `rev2-check`, `lp-check` |
+| Abstract and timing views | ports, sides, layers and pin order kept; obstructions on Metal1 to Metal5; supply pins on TopMetal1; no TopMetal2 | - | - | - | LEF equal to fdl_rev2's but for antenna figures | 25 checks pass against fdl_lp's views, scan outputs allowed | `make lp-lef`, `g3-views-check` |
 | Equivalence of the routed netlist | proof | proved against the RTL | proved against the RTL | proved against the patched RTL | proved against the patched RTL in two steps: synthesized against the RTL, routed against synthesized, register by register | proved against the derivative's RTL in two steps: synthesized against the RTL, routed against synthesized with registers free | `make equiv`, `rev2-equiv`, `lp-equiv` (team tool), sign-off equiv |
 | Clock gates | fdl_lp: sg13g2_slgcp_1, test enable on scan_en, none behind a group or SRAM gate, at most 5 flops or leaf buffers | 12 (RTL) | 12 | 12 | 12 and 155 inferred (520 in synthesis, joined by enable) | 15 (RTL) and 167 inferred (549 in synthesis, joined by enable) | synthesis report, `runs/lp.rst` |
-| Clock insertion, clk registers, slow | none; aim 20% over the 1.38 ns floor | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | 1.730 to 2.300 ns (67% over) | 1.972 to 2.482 ns (floor not derived) | `make clock-report`, `lp-clock-report` |
+| Clock insertion, clk registers, slow | none; aim 20% over the floor (1.38 ns, fdl_g3 1.44 ns) | 1.676 to 2.125 ns (54% over) | same tree | same tree buffers | 1.730 to 2.300 ns (67% over) | 1.972 to 2.482 ns (72% over its 1.44 ns floor) | `make clock-report`, `lp-clock-report`, `g3-clock-report` |
 | SRAM clock lead | 0.45 ns within 0.1 ns | 0.42 to 0.48 ns | same | same | 0.40 to 0.47 ns | 0.41 to 0.51 ns | routed repair report |
 | Coverage (lines, branches) | 90% | 99.8%, 98.9% | same RTL and bench | 99.8%, 99.0% (patched) | same RTL and bench as fdl_rev2 | 99.5%, 96.9% (derivative's copy) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, 2 survivors | same | 29 of 30, 19 of 20, the same 2 survivors | same RTL and bench as fdl_rev2 | 28 of 30, 19 of 20, 3 survivors | sign-off mutants |
@@ -51,17 +54,20 @@ Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b8
 | Synthesized standard cells | fdl_g3: under the 150,000 that sign-off fits (locked ceiling 232,000) | - | - | - | 76,007 | 109,876 (73%) | synthesis report, `runs/g3.rst` |
 | Spare cells, counted on the routed layout | fdl_g3: islands on a regular pitch, about 0.5% of cell area | none | none | none | none | 71 islands, 710 cells, 0.51% | `make g3-check-spares` |
 
-Figures of fdl_g3 are from run g3-1 (commit 1a61760): its whole sign-off, the flow's reports and the project's checks (`runs/g3.rst`). Its worst setup path, the 48-bit accumulate of a lane, is in `runs/g3_worst_setup.rpt`.
+Figures of fdl_g3 are from its record run g3-r1 on the layout of run g3-1 (commit 1a61760, rebuilt the same at later commits) and from g3-1's flow reports and project checks (`runs/g3.rst`). Its worst setup path, the 48-bit accumulate of a lane, is in `runs/g3_worst_setup.rpt`.
 
 Sign-off's own timing is flat timing here, because the block is one level. The worst paths of release 1.0's base are in `runs/release_fdl_worst_setup.rpt` and `runs/release_fdl_worst_hold.rpt`, those of its ECO revision in `runs/release_fdl_eco_worst_setup.rpt` and `runs/release_fdl_eco_worst_hold.rpt`; release 1.1 gives the same layouts. fdl_rev2's worst setup path is the new count's carry chain (`runs/rev2.rst`).
 
 ### Open and not checked
 
-- fdl_g3 is not signed off. Its whole sign-off failed power and ir, because the locked power workload (`test=workload`) names no run of its bench: the derivative's bench patch, as the plan asks, gives the workload its 512-cycle pace by `+pace=512`, and the run is named `test=workload,pace=512`. The lock cannot be changed here, so the item is listed and no power or IR figure exists. It also failed record, since no record run was made.
-- fdl_g3's bands are fenced by lane column in the first global placement only. Inside a band a column spreads over the band's width, and no column was placed under its own tap bits. The outline was sized and declared on trial g3-t2, a placement without fences, spares or the scaled pins; g3-1 placed at -0.133 ns on it.
-- fdl_g3's routed netlist is proved in two steps, the second with registers free, because its 71 spare flops have no partner in the synthesized netlist. A copy with one gate changed ends that step in exit 2, no answer, not exit 1. The direct proof against the RTL had 2,067 points undecided after 20 minutes.
-- fdl_g3 has a third surviving mutant: history 4 read also while source 5 is issued, which changes only power. The bench's own step limit stays 600 at fdl_g3; sign-off's goal holds it to 472.
-- fdl_g3's clock tree reaches its clk registers at 1.972 to 2.482 ns at the slow corner; its floor was not derived. Its hand-off views, integration notes and abstract were not compared with a chip's needs.
+- fdl_g3's mutant 7 (history 4 read also while source 5 is issued) survives, beside the released levels' two. Closure found that it changes only reads that no output uses, which sign-off sets aside when its analysis finishes, and on fdl_g3 that analysis does not finish. The bench may not reach inside the unit, so no port test can see it.
+- fdl_g3's bands are fenced by lane column in the first global placement only. Inside a band a column spreads over the band's width, and in the spine the columns of a band spread over 180 to 840 um; no column was placed under its own tap bits. Closure built no new placement, because g3-1 met timing with +0.420 ns.
+- fdl_g3's outline was sized and declared on trial g3-t2, a placement without fences, spares or the scaled pins. g3-1 placed at -0.133 ns on it and routed at +0.420 ns and 65.08%, and the outline is now a locked goal.
+- fdl_g3's routed netlist is proved in two steps, the second with registers free, because its 71 spare flops have no partner in the synthesized netlist. A copy with one gate changed ends that step in exit 2, no answer, not exit 1 (a failure either way); closure did not try the broken copy again. The direct proof against the RTL had 2,067 points undecided after 20 minutes.
+- fdl_g3's clk tree reaches its registers 37% to 72% over its 1.44 ns floor (fdl 21% to 54%), and its latest register lies 1,982 um from the pin, so the tree's balance and not the distance sets the latency. No check failed on it, so no new tree was built. In the derivation the port's 0.06 ns, taken from fdl, measures 0.09 ns on g3-1 and is mostly wire, so the port and wire rows may count some wire twice, in fdl's floor too. On fdl's release layout the hclk registers lie within 735 um of the pin, not the 814 um that the Floorplan document gives, and the 814 um was not traced. `scripts/repeated_wire.tcl` runs only in the team's layout tool.
+- fdl_g3's AHB outputs are driven by sg13g2_buf_1, so its views give them a load limit of 0.3 pF against fdl_lp's 1.2 pF; sign-off's port load of 10 fF let the flow keep them. Its clock-to-output delays are about 0.5 ns longer than fdl_lp's at the slow corner, with the later tree.
+- The timing views of every level are written in mode func, so they hold no arc for the scan outputs, scan_en, test_mode or scan_in, and the chip cannot time scan shift across the block from them. `make g3-views-check` allows the 16 scan outputs by name for that reason. It does not compare the views' load and transition limits, pin capacitances or delays with a timing run, nor the LEF's pins with the DEF or GDS.
+- CI's time was measured only beside a whole sign-off run of fdl_g3: 1,750 s, 50 s under the aim of 30 minutes. Its time on an idle machine was not measured. fdl_lp's routing waits for revision 2's layout, whose pins it takes, and that chain (base, ECO revision, revision 2, fdl_lp) is the critical path.
 
 - Release 1.2's `make signoff` ran release runs only; the record rows of fdl, fdl_eco and fdl_rev2 come from release 1.1's record runs of the same layouts, and fdl_lp's were written again by a record run on commit 4debabb (section Status). The stepping's plan had `make signoff` run two sign-offs at a time; it runs one, as the build machine's notes ask.
 
@@ -70,7 +76,6 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - fdl_lp's port registers are held to fdl_rev2's arrival by a step in the routed repair that moves gates in front of the latest of them to earlier nets of the ungated tree, judged on the extraction from before the moves. The margin at the slow corner is 12 ps of the 50 ps.
 - After fdl_lp's routing no cell was made smaller: power recovery on the routed database changed no cell in a trial, so the flow does not run it.
 - fdl_lp's routed netlist is proved against the patched RTL in two steps, not directly: the direct proof reached no verdict in 28 minutes, since the layout's joined gates no longer match the synthesis's hints one for one, and that was not traced further. The synthesized netlist is proved against the RTL with the hints, and the routed netlist against the synthesized one in mode strict, register by register, in 5 s (`tools/README.rst`). Both steps fail on a copy with one gate's enable moved.
-- CI runs fdl_lp's synthesis and its proof against the patched RTL, its placement, the proof of the placed netlist against the synthesized one, the floorplan check and early sign-off, but not its routing, which would take CI past 30 minutes. The routed netlist's proof and the whole flow run in `make signoff`.
 
 - The clk tree reaches its registers 54% over the floor that the die's size, the MAC group's clock gate and four fanout levels set, against an aim of 20%. Three attempts are recorded in `runs/clock_tree.rst`, and the best is kept. It is 28% shorter than the tree it replaced.
 - The worst clock-net transition is 0.477 ns against 0.5 ns, at one leaf buffer behind a MAC group's clock gate, and 0.483 ns in fdl_lp.
@@ -83,7 +88,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - The router's checker skips some LEF58_ENCLOSURE rules, and held the clock nets that carry a non-default rule to the LEF's spacing, not to that rule's.
 - Two mutants survive: the MAC group clock-gate enable held on, and the bridge's host_valid left without reset. Neither shows at the ports. The first changes power alone, and the second leads to an outcome that the Interface document allows. The bridge's own assertion catches the second in the RTL bench, but the sign-off command simulates mutants without assertions (`tb/README.rst`).
 - Power is computed at the typical corner from activity without cell delays, so glitch power is left out.
-- The timing models of the four levels are abstracts at the slow and fast corners, without crosstalk.
+- The timing models of the five levels are abstracts at the slow and fast corners, without crosstalk.
 - `make signoff` runs one whole sign-off at a time, as the build machine's notes ask. Releases 1.0 and 1.1 ran two side by side.
 
 ## RTL freeze
@@ -99,36 +104,47 @@ The RTL is frozen as of commit 6ef1bf0, its last change. The outline that 66% ut
 | Core | 2374.08 x 1897.56 um, 4,504,989 um2 |
 | Die | 2389.44 x 1912.68 um, 4,570,234 um2 |
 
+The derivative fdl_g3's sources are frozen at their last patch, `g3/rtl_readback.patch` of commit 2279930, which registers the COEF read-back in two stages. Its RTL is the released RTL with revision 2's patches and `g3/rtl.patch` (GROUPS = 3, ID 0x46440203) and that patch. Its bench patch changed after the freeze (commit df3bd2b, the step limit from the pace), which leaves the RTL and the netlist as they were. A later change to the derivative's RTL patches needs its reason from a report, a review or a failing test. Its outline comes from the same rule, on its gated netlist of the frozen sources (the floorplan stage's log of g3-1), and is the locked goal `die_area_um2` of 5,872,500 to 5,875,000 um2:
+
+| Item | Value |
+|---|---|
+| Synthesized standard cells (GROUPS = 3, gated) | 109,876 cells, 1,541,375 um2 |
+| Scan swap | 11,994 flops, +174,095 um2 |
+| Placed cells, estimated (x 1.18) | 2,024,254 um2 |
+| SRAMs | 12, 1,801,229 um2 |
+| Core | 2691.84 x 2154.60 um, 5,799,838 um2 |
+| Die | 2707.20 x 2169.72 um, 5,873,866 um2 |
+
 ## Using the repository
 
 The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, Yosys, the team's synthesis, layout, simulation and equivalence tools (versions and the step each runs are in `tools/README.rst`), and the sign-off command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from it is signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, the flow at full size to the routed layout, early sign-off on the placed layout, the floorplan check, the routed layout's reports, the ECO stage with its reports and instance share, revision 2's patched model and bench, its ECO stage with its reports and instance share, equivalence of the synthesized, routed, ECO and revision 2 netlists, the low-power stepping's gated synthesis with its proof, placement, proof of the placed netlist, floorplan check and early sign-off, and the same for the derivative fdl_g3 together with its bench |
+| `make ci` | the test command (`scripts/ci.sh`): model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, revision 2's and fdl_g3's benches, and all five levels at full size to their extracted, routed layouts, side by side: for each its floorplan and scan check, early sign-off, flow check (router violations, unrouted nets, unconstrained endpoints, slack) and the proof of its last netlist, with the ECO revision's and revision 2's reports and instance shares |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
 | `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
 | `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
 | `make rev2-src`, `rev2-synth`, `rev2-model`, `rev2-bench` | the patched copy of the sources, its synthesis, the patched model's self-checks and the patched bench through the sign-off command |
 | `make lp-synth`, `lp-place`, `lp`, `lp-views` | the low-power stepping: the gated synthesis of the patched RTL in `build/lp/synth`, and the flow on fdl_rev2's footprint in `build/lp/pnr` |
-| `make lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth`, `lp-equiv-placed` | its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its synthesized netlist against the patched RTL and of its routed (or, in CI, placed) netlist against the synthesized one |
+| `make lp-routed`, `lp-flow-check`, `lp-check`, `lp-port-arrival`, `lp-lef`, `lp-equiv`, `lp-equiv-synth`, `lp-equiv-placed` | its extracted layout without the GDS and the flow check on it, its project checks, its port registers' arrival against fdl_rev2's, its abstract against fdl_rev2's, and the proofs of its synthesized netlist against the patched RTL and of its routed (or placed) netlist against the synthesized one |
 | `make g3-src`, `g3-model`, `g3-bench`, `g3-synth` | the derivative fdl_g3: its copy of the sources in `build/g3/src`, the model's self-checks on the cases for three groups, its bench through the sign-off command, and its gated synthesis |
-| `make g3-place`, `g3-lanes`, `g3`, `g3-views`, `g3-picture`, `g3-feeds` | its flow in `build/g3/pnr` on its own floorplan (`g3/settings.tcl`), where its lane columns lie, its views, and its feed points |
-| `make g3-check`, `g3-equiv`, `g3-early`, `g3-signoff` | its project checks with the spare count, the two-step proof of its routed netlist, and early or whole sign-off |
-| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the four levels |
-| `make clock-report` | insertion delay and port-register skew per clock, corner and mode |
-| `make signoff` | rebuilds the four levels, runs the project's own checks, the four equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2` and `fdl_lp`, one at a time (`SIGNOFF_JOBS`, 1 by default), and records their figures in `runs/signoff.csv`; with `SIGNOFF_FLAGS=--release` it compares them with the record instead |
+| `make g3-place`, `g3-lanes`, `g3-routed`, `g3`, `g3-views`, `g3-picture`, `g3-feeds`, `g3-pins` | its flow in `build/g3/pnr` on its own floorplan (`g3/settings.tcl`) at 8 threads, where its lane columns lie, its extracted layout without the GDS, the GDS, its views, its feed points and its pin table `doc/pins_g3.csv` |
+| `make g3-check`, `g3-flow-check`, `g3-views-check`, `g3-clock-report`, `g3-clock-distance`, `g3-equiv`, `g3-early`, `g3-signoff` | its project checks with the spare count and the flow check, its abstract and timing views against fdl_lp's, its insertion delays, its clock sinks and distances, the two-step proof of its routed netlist, and early or whole sign-off |
+| `make views` | GDS, netlist, LEF, Liberty at slow and fast, SPEF and SDC of the five levels |
+| `make clock-report`, `clock-distance`, `flow-check` | insertion delay and port-register skew per clock, corner and mode; each clock's sinks, gates and distances; the flow check of the base's routed layout |
+| `make signoff` | rebuilds the five levels, runs the project's own checks, the five equivalence proofs and the whole sign-off of `fdl`, `fdl_eco`, `fdl_rev2`, `fdl_lp` and `fdl_g3`, one at a time (`SIGNOFF_JOBS`, 1 by default), and records their figures in `runs/signoff.csv`; with `SIGNOFF_FLAGS=--release` it compares them with the record instead |
 | `make release-check` | `signoff run --release` on each level, one at a time, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
-A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for release 1.2. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. It now lists fdl_g3's three misses and nothing of the released levels.
+A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for release 1.2. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. No miss is listed now, so the file is absent.
 
 ## Documents
 
 - `doc/specification.rst`: the function, schedule, memories, clocking, resets and the physical plan.
 - `doc/interface.rst`: ports, link framing, register map and every race outcome.
 - `doc/floorplan.rst`: outline, macro rows, bands, grid, pins and clock tree, with their derivation.
-- `doc/integration.rst`: the four levels and which one to use, clocks and insertion delays, resets, power feed, test and hand-off views for the chip.
+- `doc/integration.rst`: the four levels and which one to use, clocks and insertion delays, resets, power feed, test and hand-off views for the chip, and a section for the chip that carries the derivative fdl_g3. `doc/pins_g3.csv`: fdl_g3's pin places, generated by `scripts/pin_table.py` (`make g3-pins`).
 - `doc/design_review.rst`: review findings and the test or run covering each.
 - `runs/`: the table of layout runs and the records of the runs that decided something, the release among them.
 - `tb/README.rst`: the testbench runs and checks. `model/README.rst`: the reference model.
