@@ -24,7 +24,7 @@ fdl_g3       2         0x46440203  fdl_lp's function and gating at GROUPS = 3, t
 
 The ID values of the first four levels are those at GROUPS = 2, and software tells the revisions apart by bits [15:8] without the core.
 
-The chip should use fdl_lp, signed off in release 1.2 with the other three levels (README, section Status). It drops into fdl_rev2's place without a change to the chip's floorplan, and it draws about 10 mW less per copy (section Low-power stepping below). fdl_eco stays available for a chip that needs revision 1. fdl_eco differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``.
+The chip should use fdl_lp, signed off in releases 1.2 and 1.3 with the other levels (README, section Status). It drops into fdl_rev2's place without a change to the chip's floorplan, and it draws about 10 mW less per copy (section Low-power stepping below). fdl_eco stays available for a chip that needs revision 1. fdl_eco differs from the base only by hold cells and delay cells added in front of SRAM inputs and register pins, by data buffers upsized or added on long nets, and by the wires of those nets. The list of every instance that it added, resized or moved, with master and place before and after, is ``eco_changes.rpt`` in its build folder (``make eco-changes``). The equivalence tool proves the ECO's routed netlist equal to the frozen RTL, as it does the base's (``make equiv``), and both run in CI and in ``make signoff``.
 
 fdl_rev2 adds 16 count registers and 150 logic cells beside the core registers, the ingress and the AHB decode, with their repair buffers and hold cells, and keeps every start cell in its place. The count registers hang on existing leaves of the ``clk`` tree, so the tree's buffers and the insertion delays below stay as they are. Its change list is ``changes.rpt`` in ``build/rev2/layout`` (``make rev2-changes``): 206 instances added and 5 resized in place, 0.21% of fdl_eco's 102,039, in the release build of commit b82fc06. The equivalence tool proves its routed netlist equal to the patched RTL (``make rev2-equiv``), in CI and in ``make signoff``. runs/rev2.rst gives the change list's first lines and the equivalence result. The figures of every level, and the commit and run that made them, are in the README, runs/eco.rst, runs/rev2.rst, runs/signoff_release11.rst and runs/signoff_release12.rst.
 

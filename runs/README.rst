@@ -506,3 +506,13 @@ One row a layout run, newest last. Each run is named by its build folder, and ev
      - 0
      - 3.71
      - `fdl_g3 closure <g3.rst>`_
+   * - release 1.3
+     - commit c322a70 from a fresh clone and an empty build folder, the five levels; final DEFs the same files as release 1.2's and g3-1's
+     - release sign-off of fdl, fdl_eco, fdl_rev2, fdl_lp and fdl_g3, one at a time, against the record
+     - +0.172, +0.111, +0.100, +0.196, +0.420 (sign-off)
+     - 0
+     - +0.099 (40 ps), +0.094, +0.094, +0.089, +0.066 (60 ps)
+     - not read
+     - 0
+     - 2.87, 2.93, 2.93, 2.86, 3.71
+     - `release 1.3 <signoff_release13.rst>`_

@@ -187,6 +187,7 @@ g3-p1      ``--only power,ir`` on g3-1 with the changed lock            power 10
 g3-r1      whole run with ``--record`` on g3-1, lock compared            SIGNOFF PASS fdl_g3, 29 passed, 64 minutes; 17 figures recorded
 ci-22      CI in a clean clone of 409b66a with 6216a71's CI script,     passed in 1,750 s, 41 steps; the five final DEFs as released
            beside g3-r1
+ci-23      CI in a clean clone of 3c843ec, idle machine                 passed in 1,055 s, 41 steps; the same five final DEFs
 =========  ==========================================================  ==================================================================
 
 Lock and limits
@@ -230,7 +231,7 @@ Flow check and CI
 
 The flow's own check of a routed layout (``make flow-check``, ``lp-flow-check``, ``g3-flow-check``) now also counts unconstrained endpoints, mode by mode, and reads the level's last routed stage. On g3-1 it gives 0 router violations, 0 antennas, 0 unrouted nets, 0 unconstrained endpoints in func and shift, and non-negative slack in all four scenes. With the AHB output delays taken out of the func constraints it counted 34 unconstrained endpoints (hrdata, hready, hresp) and failed.
 
-CI routes all five levels at full size (commit 6216a71). The base, the ECO revision and revision 2 run on cores 0 to 5, fdl_g3 on cores 6 to 13 at its 8 threads, and fdl_lp on cores 0 to 5 once revision 2's layout is there, with the function checks and the proofs beside them. The run ci-22 passed in 1,750 s, 41 steps, while g3-r1 ran beside it, so the figure is not that of an idle machine. Its final DEFs were release 1.2's for the four released levels and g3-1's for fdl_g3, byte for byte. The lanes took, beside g3-r1:
+CI routes all five levels at full size (commit 6216a71). The base, the ECO revision and revision 2 run on cores 0 to 5, fdl_g3 on cores 6 to 13 at its 8 threads, and fdl_lp on cores 0 to 5 once revision 2's layout is there, with the function checks and the proofs beside them. The run ci-22 passed in 1,750 s, 41 steps, while g3-r1 ran beside it. On an idle machine, in a clean clone of commit 3c843ec with an empty HOME, CI passed in 1,055 s (run ci-23), its lanes ending with fdl_lp at 1,051 s. Its final DEFs were release 1.2's for the four released levels and g3-1's for fdl_g3, byte for byte. The lanes took, beside g3-r1:
 
 ===========  ======================================================================  ==============
 Lane         Steps                                                                   Last step (s)

@@ -4,26 +4,24 @@
 
 ![Routed layout of fdl](doc/layout.png)
 
-The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement, and `doc/layout_lp.png` the low-power stepping fdl_lp from the clean build of commit 30289f9. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout. `doc/layout_g3.png` shows the first full pass of the derivative fdl_g3 (run g3-1, commit 1a61760): six SRAM rows, three lane bands, the spine on the west.
+The picture is the routed base revision of the release build of commit 6b30b87, drawn by `flow/final_picture.tcl` (SRAM rows on the east, lane bands between them, the spine on the west). `doc/placed.png` shows its placement, and `doc/layout_lp.png` the low-power stepping fdl_lp from the clean build of commit 30289f9. fdl_eco and fdl_rev2 look the same at this scale; the release build of b82fc06 gives the same base layout. `doc/layout_g3.png` shows the derivative fdl_g3 as closed and released in 1.3 (run g3-1, commit 1a61760, whose final DEF the release build gave again): six SRAM rows, three lane bands, the spine on the west.
 
 ## Status
 
-**Release 1.2 is declared at commit 4debabb: `fdl`, `fdl_eco`, `fdl_rev2` and the low-power stepping `fdl_lp`.** The chip should use fdl_lp (`doc/integration.rst`). Record: `runs/signoff_release12.rst`.
+**Release 1.3 is declared at commit c322a70: `fdl`, `fdl_eco`, `fdl_rev2`, the low-power stepping `fdl_lp` and the derivative `fdl_g3`.** The first chip should use fdl_lp, and the second chip, with its 4 us step, fdl_g3 (`doc/integration.rst`). Record: `runs/signoff_release13.rst`.
 
-- A fresh clone of commit 4debabb with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`: it rebuilt the four levels from synthesis to GDS, passed every project check and every equivalence proof, and ended with SIGNOFF PASS for each level in a release run, one at a time, with the lock compared: fdl 30 checks passed, fdl_eco 31, fdl_rev2 31 and fdl_lp 31.
-- Those release runs compared the figures with `runs/signoff.csv`, which record runs of the same layouts wrote: release 1.1's `make signoff` for fdl, fdl_eco and fdl_rev2, and the whole sign-off of trial lp-7 for fdl_lp (`runs/signoff_lp.rst`: SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules). The four final DEFs of the release build are the same files, byte for byte, as those layouts', and their GDS streams are equal record by record apart from dates (`scripts/compare_gds.py`). On commit 4debabb itself only fdl_lp had a record run as well (SIGNOFF PASS fdl_lp, 30 checks passed, DRC with the kit's extra rules, `runs/signoff.csv` unchanged): four record runs of about 70 minutes and four release runs, one at a time, did not fit the session, and the release runs leave the kit's extra DRC rules out.
-- fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked).
-- Commits after 4debabb change documents, CI (a proof of fdl_lp's placed netlist, and the derivative fdl_g3), one message of the proof script, add `scripts/compare_gds.py`, and extend the flow by settings for the derivative, which the released levels leave off. A clean build of commit 4c4d749 gave the final DEFs of fdl, fdl_eco, fdl_rev2 and fdl_lp byte for byte as release 1.2's, so `make signoff` builds the same layouts.
+- A fresh clone of commit c322a70 with no build folder ran `make signoff SIGNOFF_FLAGS=--release` in 132.8 minutes: it rebuilt the five levels from synthesis to GDS with their hand-off views, passed every project check and the five proofs of the routed netlists, and ended with SIGNOFF PASS for each level in a release run, one at a time, with the lock compared and the figures compared with `runs/signoff.csv`: fdl 30 checks passed, fdl_eco 31, fdl_rev2 31, fdl_lp 31 and fdl_g3 30.
+- The five final DEFs of that build are the same files, byte for byte, as those that the record runs signed off: release 1.2's for the four released levels (whose records come from release 1.1's record runs and fdl_lp's lp-7 and 4debabb record runs), and run g3-1's for fdl_g3, whose record run g3-r1 gave SIGNOFF PASS fdl_g3, 29 checks passed, with the kit's extra DRC rules (working build of commit 1f53f05; its rows are what commit c322a70 adds). The release runs leave the kit's extra DRC rules out, as for a release of over 10,000 cells.
+- fdl_g3 is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts, with the outline declared at RTL freeze (section RTL freeze) and held by a locked goal. Its closed layout is that of run g3-1 (commit 1a61760), which the flow at its pinned 8 threads builds again byte for byte. Records: `runs/g3.rst` (sections First full pass to Closure) and `runs/power.rst`.
+- fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked). fdl_g3 draws 105.83 mW on its own workload at the 512-cycle pace.
+- Commits after c322a70 change records, documents and `tools/README.rst` only.
 
-**The derivative `fdl_g3` is closed: SIGNOFF PASS fdl_g3, 29 checks passed, in its record run g3-r1 with the lock compared and no pending row** (working build of commit 1f53f05, rows in `runs/signoff.csv` from commit c322a70). It is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts, with the outline declared at RTL freeze (section RTL freeze). Its closed layout is that of run g3-1 (commit 1a61760), which the flow at its pinned 8 threads builds again byte for byte. Its hand-off views, their check against fdl_lp's, its pin table and its integration notes are in (`doc/integration.rst`, section Derivative fdl_g3). Records: `runs/g3.rst` (sections First full pass to Closure) and `runs/power.rst`.
-
-**Release 1.3, with the five levels, is not declared yet.** Its release build of commit c322a70 is recorded in section Release 1.3 below once it has run.
-
+Release 1.2 (commit 4debabb, the first four levels) builds the same four layouts, and its record is `runs/signoff_release12.rst`.
 Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
 
 The RTL, the base revision's constraints and flow scripts, its clock tree and its routed database are frozen for the ECO revision. The ECO revision is a scripted stage on the base's routed database (`eco/`), with its own constraints and sign-off configuration. Revision 2 adds the dropped-step count DROPS at 0x0028 and ID revision 0x02 as a functional ECO on fdl_eco's routed database (`eco/rev2/`, record in `runs/rev2.rst`). The released sources stay as they are: the RTL, bench and model changes are patches that make applies to a copy in `build/rev2/src`, and every product of revision 2 is built from that copy. The low-power stepping fdl_lp builds revision 2's patched copy again with clock gates inferred in synthesis, and lays it out with the released flow on fdl_rev2's die, macro places, pins and grid (`lp/`, records in `runs/lp.rst` and `runs/power.rst`). The chip should use fdl_lp (`doc/integration.rst`).
 
-Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06, whose layouts the release 1.2 build of commit 4debabb gave again; its release runs and project checks gave the same figures (`runs/signoff_release12.rst`). Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`), and the release 1.2 build, whose fdl_lp layout is lp-7's, gave the same figures in its release run and project checks.
+Figures of fdl, fdl_eco and fdl_rev2 are from the release 1.1 build of commit b82fc06, whose layouts the release 1.2 and 1.3 builds gave again; their release runs and project checks gave the same figures (`runs/signoff_release12.rst`, `runs/signoff_release13.rst`). Figures of fdl_lp are from the whole sign-off of lp-7 and its flow reports and project checks (`runs/signoff_lp.rst`, `runs/lp.rst`), and the release 1.2 and 1.3 builds, whose fdl_lp layout is lp-7's, gave the same figures in their release runs and project checks. Figures of fdl_g3 are from g3-r1 and g3-1, and the release 1.3 build gave the same figures.
 
 | Target | Limit | fdl | fdl_eco | fdl_rev2 | fdl_lp | fdl_g3 | Source |
 |---|---|---|---|---|---|---|---|
@@ -67,9 +65,9 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - fdl_g3's clk tree reaches its registers 37% to 72% over its 1.44 ns floor (fdl 21% to 54%), and its latest register lies 1,982 um from the pin, so the tree's balance and not the distance sets the latency. No check failed on it, so no new tree was built. In the derivation the port's 0.06 ns, taken from fdl, measures 0.09 ns on g3-1 and is mostly wire, so the port and wire rows may count some wire twice, in fdl's floor too. On fdl's release layout the hclk registers lie within 735 um of the pin, not the 814 um that the Floorplan document gives, and the 814 um was not traced. `scripts/repeated_wire.tcl` runs only in the team's layout tool.
 - fdl_g3's AHB outputs are driven by sg13g2_buf_1, so its views give them a load limit of 0.3 pF against fdl_lp's 1.2 pF; sign-off's port load of 10 fF let the flow keep them. Its clock-to-output delays are about 0.5 ns longer than fdl_lp's at the slow corner, with the later tree.
 - The timing views of every level are written in mode func, so they hold no arc for the scan outputs, scan_en, test_mode or scan_in, and the chip cannot time scan shift across the block from them. `make g3-views-check` allows the 16 scan outputs by name for that reason. It does not compare the views' load and transition limits, pin capacitances or delays with a timing run, nor the LEF's pins with the DEF or GDS.
-- CI's time was measured only beside a whole sign-off run of fdl_g3: 1,750 s, 50 s under the aim of 30 minutes. Its time on an idle machine was not measured. fdl_lp's routing waits for revision 2's layout, whose pins it takes, and that chain (base, ECO revision, revision 2, fdl_lp) is the critical path.
 
-- Release 1.2's `make signoff` ran release runs only; the record rows of fdl, fdl_eco and fdl_rev2 come from release 1.1's record runs of the same layouts, and fdl_lp's were written again by a record run on commit 4debabb (section Status). The stepping's plan had `make signoff` run two sign-offs at a time; it runs one, as the build machine's notes ask.
+- CI routes the five levels and takes 1,055 s on an idle machine (commit 3c843ec, a clean clone with an empty HOME, 41 steps), against the aim of 30 minutes, and 1,750 s beside a whole sign-off run. fdl_lp's routing waits for revision 2's layout, whose pins it takes, so the chain of the base, the ECO revision, revision 2 and fdl_lp is its critical path.
+- The release builds of 1.2 and 1.3 ran release runs only. The record rows of fdl, fdl_eco and fdl_rev2 come from release 1.1's record runs of the same layouts, fdl_lp's from its record runs of lp-7 and of commit 4debabb, and fdl_g3's from g3-r1 in the working build, not in a clean clone; the release build's DEF of each level is the same file as its record run's. The stepping's plan had `make signoff` run two sign-offs at a time; it runs one, as the build machine's notes ask.
 
 - fdl_lp meets the power goal of 89.9 mW by 0.41 mW and misses the aim of 85 mW. What is left lies in the banks without a load enable (u_combiner.inputs and sums, u_coef.taps, u_history.samples, 1,093 flops), in the MAC groups, whose gates are open for most of the workload, and in the setup repair's buffers, which draw 1.7 mW more than in fdl_rev2. Gating the first needs an enable in the RTL that the proof against revision 2 can follow, and that was not tried (`runs/lp.rst`).
 - fdl_lp's clk tree is not shorter than fdl_rev2's: the latest register comes at 2.300 ns at the slow corner against 2.122 ns. The port registers are held to fdl_rev2's mean arrival, and with them the depth of the tree.
@@ -137,7 +135,7 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 | `make release-check` | `signoff run --release` on each level, one at a time, on what the last `make signoff` built |
 | `make bench` | the testbench through the sign-off command |
 
-A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for release 1.2. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. No miss is listed now, so the file is absent.
+A release is checked with `make release-check` after `make signoff`, because the release flag compares with the record and cannot write it; where the record already holds the figures of the same layouts, `make signoff SIGNOFF_FLAGS=--release` does both in one build, as for releases 1.2 and 1.3. `scripts/compare_gds.py` compares two builds' GDS streams, dates aside. `build/` may be a link to a cache folder, and every result rebuilds from the committed files. A miss that is not closed is listed with its figure in `signoff/pending`, which CI and the sign-off read. No miss is listed now, so the file is absent.
 
 ## Documents
 
