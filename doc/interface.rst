@@ -58,9 +58,9 @@ Beat  Content               sol_in_last
 3     i[B][0..5](n)         1
 ====  ====================  ===========
 
-A beat is transferred at a rising edge of ``clk`` with ``sol_in_valid`` and ``sol_in_ready`` both high. ``sol_in_ready`` never depends on ``sol_in_valid`` in the same cycle.
+A beat is transferred at a rising edge of ``clk`` with ``sol_in_valid`` and ``sol_in_ready`` both high. The solver may lower ``sol_in_valid`` before the beat is taken. ``sol_in_ready`` never depends on ``sol_in_valid`` in the same cycle.
 
-``sol_in_ready`` is low while the core is in reset, while the run is stopped, and while a run is stopping. While running, beats 0 to 2 of a step are accepted whenever the ingress holding registers are free. They become free again at most 8 cycles after the previous step's beat 3 was accepted.
+``sol_in_ready`` is low while the core is in reset, while the run is stopped, and while a run is stopping. While running, beats 0 to 2 of a step are accepted whenever the ingress holding registers are free. They become free again at most 8 cycles after the previous step's beat 3, or a dropped beat, was accepted.
 
 Beat 3 is accepted only when both of these hold:
 
@@ -105,7 +105,7 @@ Cycle 0 is the rising edge of ``clk`` at which beat 3 of step n is transferred.
 AHB-Lite slave
 --------------
 
-The slave follows AHB-Lite. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Registers that live in the core domain are reached through the clock crossing, and their accesses insert wait states (``hreadyout`` low) for the round trip, typically 8 to 11 ``hclk`` cycles. At fdl_g3 a read of the COEF window waits two ``clk`` cycles more, which is less than one ``hclk`` cycle. ERROR is the usual two-cycle response. ``hrdata`` is zero in every cycle except the one that completes a read with OKAY.
+The slave follows AHB-Lite. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Registers that live in the core domain are reached through the clock crossing. Away from resets, their accesses insert 8 to 10 wait states (``hreadyout`` low) for the round trip. At fdl_g3 a read of the COEF window waits two ``clk`` cycles more, at most 11 wait states. ERROR is the usual two-cycle response. ``hrdata`` is zero in every cycle except the one that completes a read with OKAY.
 
 Every access is 32 bits wide and aligned. An access with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` other than zero gets ERROR and changes nothing.
 
@@ -139,7 +139,7 @@ CTRL.RUN
   Writing 1 while the run is stopped starts a run: the ingress holding registers, the step count, both incident-wave banks and all six history memories are cleared, as is DROPS in revision 2, and the first bulk follows. Writing 1 while running changes nothing. Writing 0 while running requests a stop. Writing 0 while stopped changes nothing. A read returns the last value written since the core reset.
 
 STATUS
-  CORE_READY is 1 when the core domain is out of reset and its half of the crossing is ready. After rst_n rises it returns about 19 ``clk`` cycles plus 3 ``hclk`` cycles later. It is read in the ``hclk`` domain without the core, like the rest of STATUS, from synchronized copies that lag the core by up to four ``hclk`` cycles. RUNNING is 1 from a run start until the stop has completed. ACC_OVF, SAT and FRAME_ERR are sticky. Writing 1 to one of them clears it. Writing STATUS needs the core.
+  CORE_READY is 1 when the core domain is out of reset and its half of the crossing is ready. After rst_n rises it returns within 19 ``clk`` cycles plus 3 ``hclk`` cycles. It is read in the ``hclk`` domain without the core, like the rest of STATUS, from synchronized copies that lag the core by up to four ``hclk`` cycles. For 8 ``hclk`` cycles after hresetn rises, the copies can read zero. RUNNING is 1 from a run start until the stop has completed. ACC_OVF, SAT and FRAME_ERR are sticky. Writing 1 to one of them clears it. Writing STATUS needs the core.
 
 ACC_OVF
   A lane accumulator left its 48-bit range. The accumulator wraps and the step goes on.
@@ -173,6 +173,8 @@ Read or write of the COEF window while RUNNING          ERROR, nothing changes
 Offset in the COEF window that holds no tap             ERROR, nothing changes
 ======================================================  ==========================================
 
+A transfer that completes within 2 ``clk`` plus 3 ``hclk`` cycles after rst_n falls can still end with OKAY. It was then executed before the reset.
+
 RUNNING is judged in the core when the transfer reaches it. A write that arrives in the same cycle as the end of a stop is therefore accepted, and one that arrives in the cycle of a run start is refused.
 
 Coefficient window
@@ -202,15 +204,15 @@ Run control
 
 The run is a core state, changed by CTRL writes.
 
-* Run start (CTRL.RUN written 1 while stopped): RUNNING is 1 at once, the clear of 512 cycles runs, then the first bulk. Beats 0 to 2 of step 0 may be accepted during the clear and bulk. Beat 3 waits for both, so the first step's latency is the same as every other step's.
+* Run start (CTRL.RUN written 1 while stopped): RUNNING is 1 at once, the clear of 512 cycles runs, then the first bulk. Beats 0 to 2 of step 0 are accepted during the clear and bulk. Beat 3 waits for both, so the first step's latency is the same as every other step's.
 * Stop (CTRL.RUN written 0 while running):
 
   - If beat 3 of a step has been accepted and that step's history currents are not yet in the egress register, the step is completed. Its currents are written to the egress register and returned as usual.
-  - Otherwise, held beats are dropped at once, and a bulk in progress is abandoned.
+  - Otherwise, held beats are dropped at once, and the history clear or a bulk in progress is abandoned.
   - RUNNING falls only when that has happened, and ``sol_in_ready`` stays low until the next run start.
   - The egress register keeps a step that the solver has not taken yet. It is returned after the stop too.
 
-* A run start clears what a stop left behind. Coefficients and delays are kept.
+* A run start clears what a stop left behind, apart from a step still in the egress register, which is returned before the new run's first step. Coefficients and delays are kept.
 
 Resets
 ------
@@ -231,7 +233,7 @@ hresetn follows AHB: it may be asserted at any time and is released synchronousl
 A reset of one domain alone:
 
 * hresetn alone: the core keeps running, and the solver links are not affected. A write that was waiting on the core is applied once or not at all, and is never repeated or applied with cleared data.
-* rst_n alone: the AHB slave answers ERROR to every access that needs the core until CORE_READY is 1 again. A transfer that was waiting on the core ends with ERROR. No later transfer is answered with the result of an earlier one.
+* rst_n alone: the AHB slave answers ERROR to every access that needs the core until CORE_READY is 1 again. A transfer that was waiting on the core ends with ERROR, or with OKAY as given under Accesses that need the core. No later transfer is answered with the result of an earlier one.
 
 Test ports
 ----------

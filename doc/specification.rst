@@ -72,7 +72,7 @@ Total, against 24                                                  17
 
 A step takes the 504 words, a pause of 7 cycles for the snapshot, and about 9 cycles of fill, drain and history writes, so the next beat 3 can be accepted 520 cycles after the last one, against 600. At GROUPS = 1 a step takes 1,024 cycles and needs 10 us steps, and at GROUPS = 3 it takes 352.
 
-After a run start the clear of 512 cycles and the first bulk come before beat 3 of step 0 is accepted, about 1,040 cycles at GROUPS = 2.
+After a run start the clear of 512 cycles and the first bulk come before beat 3 of step 0 is accepted. With beats 0 to 2 held, ``sol_in_ready`` rises for it at most 1,040 cycles after the address phase of the CTRL write that starts the run.
 
 Size by GROUPS
 ~~~~~~~~~~~~~~
@@ -328,7 +328,7 @@ Each SRAM has its own clock gate, as does each MAC group, so the RTL has fifteen
 Cycle budget at GROUPS = 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline is that of GROUPS = 2 (section Cycle budget at GROUPS = 2). Only the tail is one cycle shorter, because a group issues two k = 0 taps instead of three. The latency is therefore 16 cycles. A step takes 168 x 2 = 336 words, the 7-cycle pause for the snapshot and the same 9 cycles of fill, drain and history writes, which is 352 cycles.
+The pipeline is that of GROUPS = 2 (section Cycle budget at GROUPS = 2). Only the tail is one cycle shorter, because a group issues two k = 0 taps instead of three. The latency is therefore 16 cycles. A step takes 168 x 2 = 336 words, the 7-cycle pause for the snapshot and the same 9 cycles of fill, drain and history writes, which is 352 cycles. After a run start, ``sol_in_ready`` rises for beat 3 of step 0 at most 880 cycles after the address phase of the CTRL write that starts the run, with beats 0 to 2 held.
 
 The base's step limit of 600 leaves 40 cycles of its 640-cycle step. fdl_g3 keeps the same margin, so ``sol_in_ready`` must rise for beat 3 within 512 - 40 = 472 cycles. Sign-off holds both goals, and the record run of fdl_g3 gave:
 

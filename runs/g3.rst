@@ -270,7 +270,7 @@ Open after closure
 - The band fences still hold columns by cone and not under their tap bits, and the columns spread within a band and in the spine as the first pass found. Closure built no new placement, since g3-1 met timing with +0.420 ns.
 - The outline stays the one sized on g3-t2. g3-1 on it routed with 65.08% utilization and +0.420 ns, and the outline is now the locked goal.
 - A changed gate still ends the second proof step in exit 2 rather than exit 1; it fails in either case, and closure did not try the proof again on a broken copy.
-- The views are written in mode func, so they hold no arc of scan shift, and the chip cannot time shift across the block from them. The AHB outputs are driven by sg13g2_buf_1 (a 0.3 pF load limit in the views, against fdl_lp's 1.2 pF), which the sign-off port load of 10 fF let the flow keep.
+- The views are written in mode func, so they hold no arc of scan shift, and the chip cannot time shift across the block from them. The AHB outputs are driven by sg13g2_buf_1 (a 0.3 pF load limit in the views, against fdl_lp's 1.2 pF), which the 50 fF port load of the constraints let the flow keep.
 
 Not run in the first pass
 -------------------------

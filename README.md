@@ -63,7 +63,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - fdl_g3's outline was sized and declared on trial g3-t2, a placement without fences, spares or the scaled pins. g3-1 placed at -0.133 ns on it and routed at +0.420 ns and 65.08%, and the outline is now a locked goal.
 - fdl_g3's routed netlist is proved in two steps, the second with registers free, because its 71 spare flops have no partner in the synthesized netlist. A copy with one gate changed ends that step in exit 2, no answer, not exit 1 (a failure either way); closure did not try the broken copy again. The direct proof against the RTL had 2,067 points undecided after 20 minutes.
 - fdl_g3's clk tree reaches its registers 37% to 72% over its 1.44 ns floor (fdl 21% to 54%), and its latest register lies 1,982 um from the pin, so the tree's balance and not the distance sets the latency. No check failed on it, so no new tree was built. In the derivation the port's 0.06 ns, taken from fdl, measures 0.09 ns on g3-1 and is mostly wire, so the port and wire rows may count some wire twice, in fdl's floor too. On fdl's release layout the hclk registers lie within 735 um of the pin, not the 814 um that the Floorplan document gives, and the 814 um was not traced. `scripts/repeated_wire.tcl` runs only in the team's layout tool.
-- fdl_g3's AHB outputs are driven by sg13g2_buf_1, so its views give them a load limit of 0.3 pF against fdl_lp's 1.2 pF; sign-off's port load of 10 fF let the flow keep them. Its clock-to-output delays are about 0.5 ns longer than fdl_lp's at the slow corner, with the later tree.
+- fdl_g3's AHB outputs are driven by sg13g2_buf_1, so its views give them a load limit of 0.3 pF against fdl_lp's 1.2 pF; the 50 fF port load of the constraints let the flow keep them. Its clock-to-output delays are about 0.5 ns longer than fdl_lp's at the slow corner, with the later tree.
 - The timing views of every level are written in mode func, so they hold no arc for the scan outputs, scan_en, test_mode or scan_in, and the chip cannot time scan shift across the block from them. `make g3-views-check` allows the 16 scan outputs by name for that reason. It does not compare the views' load and transition limits, pin capacitances or delays with a timing run, nor the LEF's pins with the DEF or GDS.
 
 - CI routes the five levels and takes 1,055 s on an idle machine (commit 3c843ec, a clean clone with an empty HOME, 41 steps), against the aim of 30 minutes, and 1,750 s beside a whole sign-off run. fdl_lp's routing waits for revision 2's layout, whose pins it takes, so the chain of the base, the ECO revision, revision 2 and fdl_lp is its critical path.
