@@ -171,9 +171,16 @@ step "fdl_lp layout, started in the background"
 lane lp lp_lane
 
 # EARLY SIGN-OFF AND PROOFS OF THE BASE, THE ECO REVISION AND REVISION 2
+# Each runs on its own configuration and constraints, the ECO revision and revision 2 on the DEF of their ECO stage.
 proof_lane() {
     stamp "sign-off: early, on the placed layout"
     $SIGNOFF run $CONFIG --early $PNR_DIR/3_place.def --out build/signoff/ci-early
+
+    stamp "ECO revision: sign-off early, on the ECO stage's layout"
+    $SIGNOFF run signoff/fdl_eco.toml --early $ECO_DIR/final.def --out build/signoff/ci-eco-early
+
+    stamp "revision 2: sign-off early, on its ECO stage's layout"
+    $SIGNOFF run signoff/fdl_rev2.toml --early $REV2_DIR/final.def --out build/signoff/ci-rev2-early
 
     proof equiv_synth equiv
     proof equiv_routed equiv EQUIV_NETLIST=$PNR_DIR/final.v EQUIV_DIR=build/synth/equiv_routed

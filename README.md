@@ -119,7 +119,7 @@ The tools the project needs are the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLa
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (`scripts/ci.sh`): model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, revision 2's and fdl_g3's benches, and all five levels at full size to their extracted, routed layouts, side by side: for each its floorplan and scan check, early sign-off, flow check (router violations, unrouted nets, unconstrained endpoints, slack) and the proof of its last netlist, with the ECO revision's and revision 2's reports and instance shares |
+| `make ci` | the test command (`scripts/ci.sh`): model self-checks, sign-off of the bench, coverage and mutants, the bench at GROUPS = 1 and 3, revision 2's and fdl_g3's benches, and all five levels at full size to their extracted, routed layouts, side by side: for each early sign-off on its own configuration and the proof of its last netlist; for fdl, fdl_lp and fdl_g3 the floorplan and scan check and the flow check (router violations, unrouted nets, unconstrained endpoints, slack), with early sign-off on the placed layout; for fdl_eco and fdl_rev2 their ECO stage's reports and instance shares, with early sign-off on that stage's layout |
 | `make synth`, `place`, `cts`, `route`, `repair_routed`, `finish`, `views` | the base flow stage by stage; each stage saves a database in `build/pnr` |
 | `make eco`, `eco-check`, `eco-changes` | the ECO revision in `build/eco`, its checks, and the list of changed instances |
 | `make rev2`, `rev2-check`, `rev2-changes`, `rev2-equiv` | revision 2 in `build/rev2/layout`, its checks, its list of changed instances, and the proof of its netlist against the patched RTL |
