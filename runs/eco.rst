@@ -61,6 +61,24 @@ Release build
 
 The release build of commit 6b30b87 ran the same three rounds on its own base, a fresh build of run30's layout. Its figures equal those of the table above to the picosecond, with the same 516 added and 170 resized instances. Its whole sign-off and the sign-off reports' lines are in ``signoff_release.rst``. Sign-off's slack on the ECO layout reads +0.111 ns setup and +0.094 ns hold at 60 ps, where the flow's final report read +0.112 and +0.094 ns.
 
+Early sign-off in CI
+--------------------
+
+From commit d779ce7 CI runs early sign-off on the ECO revision and on revision 2, each on its own configuration and constraints and on the DEF of its ECO stage (``signoff run signoff/fdl_eco.toml --early build/eco/final.def``, ``signoff run signoff/fdl_rev2.toml --early build/rev2/layout/final.def``), after the base's in the proofs lane. Before, CI checked these two levels only through their ECO reports and instance shares, so a constraint of theirs that matched nothing or missed a locked limit first showed in a whole sign-off.
+
+On the released layouts both ended SIGNOFF PARTIAL with lock, constrained, exceptions and sdc passed and placement not applicable, which is an early run's best verdict, so no row went into ``signoff/pending``:
+
+===========  =====================================================================  =============  ============
+Level        Checks passed (items)                                                  Endpoints      Time
+===========  =====================================================================  =============  ============
+fdl_eco      lock 2, constrained 19, exceptions 3, sdc 23                           46,982 timed   83 s
+fdl_rev2     lock 2, constrained 19, exceptions 3, sdc 23                           47,094 timed   106 s
+===========  =====================================================================  =============  ============
+
+The times are those of the working build of commit 069842b, with the layouts rebuilt there (final DEFs fcf328cf, fa28fcb0 and cd0e432e for the base, the ECO revision and revision 2, as released).
+
+Run ci-24, ``.ci/run`` in a clean clone of commit d779ce7 with an empty HOME on an idle machine of 15 cores, passed in 1,344 s, 43 steps, with no listed miss. Its five final DEFs were release 1.3's byte for byte. The base lane ended at 874 s and fdl_lp's at 1,344 s, and the proofs and fdl_g3 lanes had ended when they were joined at 1,213 s. The two new steps took 68 s and 71 s in the proofs lane, which starts when the base lane ends. The run took 289 s longer than ci-23 (1,055 s, commit 3c843ec, the machine of an earlier session), and most of that lies before the new steps: the base lane, which the change leaves as it was, ended at 874 s here. The new steps run on unpinned cores beside fdl_lp's routing, which is pinned to cores 0 to 5 and ends the run; whether they slowed it was not measured.
+
 What the configuration cannot hold
 ----------------------------------
 

@@ -98,6 +98,8 @@ The whole sign-off of fdl_rev2 ran on the layout of rev2-a (54 minutes, DRC 54 o
     PASS  drc          3 of 3 items passed, 3231 s
     SIGNOFF FAIL fdl_rev2 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
 
+CI's early sign-off of this level on its released layout is recorded in the run record ECO revision fdl_eco, section Early sign-off in CI.
+
 The sign-off of rev2-b's placement, frozen, electrical and slack passed (setup +0.100 ns, hold +0.094 ns), and the release build's whole sign-off passed (``signoff_release11.rst``).
 
 The seven ports carry an antenna diode beside their input buffer, and the patch step took the pad net for the port whenever it had more than one load. rev2-b reads them behind the buffer. The patched bench passed on the RTL and in the gate-level simulation of the synthesized and routed netlists (gatesim 24 of 24), the frozen check allowed the 16 new sinks of clock_tree as the configuration excepts them, and the RTL check rests 1,396 of 29,563 compare points on random cycles, as for the other levels.

@@ -14,7 +14,7 @@ The picture is the routed base revision of the release build of commit 6b30b87, 
 - The five final DEFs of that build are the same files, byte for byte, as those that the record runs signed off: release 1.2's for the four released levels (whose records come from release 1.1's record runs and fdl_lp's lp-7 and 4debabb record runs), and run g3-1's for fdl_g3, whose record run g3-r1 gave SIGNOFF PASS fdl_g3, 29 checks passed, with the kit's extra DRC rules (working build of commit 1f53f05; its rows are what commit c322a70 adds). The release runs leave the kit's extra DRC rules out, as for a release of over 10,000 cells.
 - fdl_g3 is revision 2 at GROUPS = 3, with three MAC groups and twelve SRAMs, for a second chip whose solver steps every 4 us (512 cycles). Its sources are a copy that make builds from the released RTL with revision 2's patches and its own (`g3/`), and its layout has a floorplan of its own on the released scripts, with the outline declared at RTL freeze (section RTL freeze) and held by a locked goal. Its closed layout is that of run g3-1 (commit 1a61760), which the flow at its pinned 8 threads builds again byte for byte. Records: `runs/g3.rst` (sections First full pass to Closure) and `runs/power.rst`.
 - fdl_lp meets its power goal (89.49 mW against 89.9 mW; fdl_rev2 99.90 mW) and holds its port registers within 50 ps of fdl_rev2's arrival. It misses the aim of 85 mW (section Open and not checked). fdl_g3 draws 105.83 mW on its own workload at the 512-cycle pace.
-- Commits after c322a70 change records, documents and `tools/README.rst` only.
+- Commits after c322a70 change records, documents, `tools/README.rst` and the CI script only. CI's clean build of commit d779ce7 gave the five released final DEFs byte for byte.
 
 Release 1.2 (commit 4debabb, the first four levels) builds the same four layouts, and its record is `runs/signoff_release12.rst`.
 Release 1.1 (commit b82fc06, `fdl`, `fdl_eco` and `fdl_rev2`) and release 1.0 (commit 6b30b87, `fdl` and `fdl_eco`) stay as released and buildable. Their records are `runs/signoff_release11.rst` and `runs/signoff_release.rst`.
@@ -66,7 +66,7 @@ Sign-off's own timing is flat timing here, because the block is one level. The w
 - fdl_g3's AHB outputs are driven by sg13g2_buf_1, so its views give them a load limit of 0.3 pF against fdl_lp's 1.2 pF; the 50 fF port load of the constraints let the flow keep them. Its clock-to-output delays are about 0.5 ns longer than fdl_lp's at the slow corner, with the later tree.
 - The timing views of every level are written in mode func, so they hold no arc for the scan outputs, scan_en, test_mode or scan_in, and the chip cannot time scan shift across the block from them. `make g3-views-check` allows the 16 scan outputs by name for that reason. It does not compare the views' load and transition limits, pin capacitances or delays with a timing run, nor the LEF's pins with the DEF or GDS.
 
-- CI routes the five levels and takes 1,055 s on an idle machine (commit 3c843ec, a clean clone with an empty HOME, 41 steps), against the aim of 30 minutes, and 1,750 s beside a whole sign-off run. fdl_lp's routing waits for revision 2's layout, whose pins it takes, so the chain of the base, the ECO revision, revision 2 and fdl_lp is its critical path.
+- CI routes the five levels and takes 1,344 s on an idle machine of 15 cores (run ci-24, commit d779ce7, a clean clone with an empty HOME, 43 steps), against the aim of 30 minutes, and took 1,750 s beside a whole sign-off run (run ci-22, commit 409b66a, 41 steps). fdl_lp's routing waits for revision 2's layout, whose pins it takes, so the chain of the base, the ECO revision, revision 2 and fdl_lp is its critical path.
 - The release builds of 1.2 and 1.3 ran release runs only. The record rows of fdl, fdl_eco and fdl_rev2 come from release 1.1's record runs of the same layouts, fdl_lp's from its record runs of lp-7 and of commit 4debabb, and fdl_g3's from g3-r1 in the working build, not in a clean clone; the release build's DEF of each level is the same file as its record run's. The stepping's plan had `make signoff` run two sign-offs at a time; it runs one, as the build machine's notes ask.
 
 - fdl_lp meets the power goal of 89.9 mW by 0.41 mW and misses the aim of 85 mW. What is left lies in the banks without a load enable (u_combiner.inputs and sums, u_coef.taps, u_history.samples, 1,093 flops), in the MAC groups, whose gates are open for most of the workload, and in the setup repair's buffers, which draw 1.7 mW more than in fdl_rev2. Gating the first needs an enable in the RTL that the proof against revision 2 can follow, and that was not tried (`runs/lp.rst`).
